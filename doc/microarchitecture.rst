@@ -147,12 +147,15 @@ signal                     dir    function
 ``out_pixel[5:0]``         out    column
 ``out_og[2:0]``            out
 ``out_row_last``           out    last word of the row (for ``fout_tlast``)
-``out_room``               in     (fout_tx) room for one more output tile: at least
-                                  ``OUT_TILE_SPACE`` free entries, registered
+``out_issue``              out    the array commits to one output tile (16 words or fewer)
+``out_room``               in     (fout_tx) registered: FIFO depth minus entries held minus
+                                  words issued but not yet arrived is at least 16
 ``array_idle``             out    no segment in the array and no output pending
 =========================  =====  ===================================================
 
-Result words are never stalled once a tile is issued: ``fout_tx`` takes every
+The array issues an output tile only while ``out_room`` is high, at most one
+every 16 cycles, and the tile's words follow within a fixed latency.
+``fout_tx`` holds 32 entries. Result words are never stalled once a tile is issued: ``fout_tx`` takes every
 word with ``out_node`` >= 3, and ``row_sched`` takes every word with
 ``out_node`` <= 6 (top-down store or pool accumulator). ``bias_en`` has
 priority over the front end's reads of the parameter SRAMs, which are owned
@@ -164,3 +167,26 @@ Memory test
 ``mbist_ctrl`` drives ``bist_en``, ``bist_men``, ``bist_we``,
 ``bist_addr[9:0]``, ``bist_data`` and ``bist_cmp`` to all 24 wrappers and ORs
 their ``bist_err`` outputs (each unit ORs its own and passes one bit up).
+
+Front-end datapath
+------------------
+
+``fusion_swish`` takes one step a time, at most one every 4 cycles:
+``in_valid`` (one cycle), ``in_x0``, ``in_x1``, ``in_x2`` (64 bits each,
+``in_x2`` zero for two-input nodes), the node's ``w0``, ``w1``, ``w2`` (8 bits),
+``fs`` (3 bits) and a ``in_tag``. After a fixed latency ``FUSION_LATENCY`` it
+gives ``out_valid`` (one cycle), ``out_fused[63:0]`` and ``out_tag``. It works
+on two channels a cycle.
+
+``dw_conv`` keeps a window of three columns (top, middle and bottom rows, 8
+channels each). ``push_valid`` shifts in a column (``push_top``, ``push_mid``,
+``push_bottom``, 64 bits each); with ``push_emit`` it also computes the output
+of the new middle column, two channels a cycle over the next 4 cycles, and
+gives ``dw_valid``, ``dw_data[15:0]``, ``dw_pair[1:0]`` and ``dw_tag`` (the
+``push_tag`` of that push) after the fixed latency ``DW_LATENCY``. Pushes
+without ``push_emit`` (the two halo columns at the start of a segment and
+group) may come in any cycle; pushes with ``push_emit`` are at least 4 cycles
+apart. The 9 tap words of the next group are loaded with ``kw_valid``,
+``kw_tap[3:0]``, ``kw_data[63:0]`` into a second weight register, which takes
+over at the next push with ``push_group_start``. ``ds`` (4 bits) is the node's
+depthwise shift.
