@@ -77,8 +77,8 @@ below. Each job of nodes 0 to 6 with ``j < H`` takes one input row, row ``j``
 of the node's level, from ``fin_``; jobs of P7_out read P7_in from its store.
 
 The row jobs of all nodes follow one fixed order. Each job has the key
-``key(n, j) = j * 2^(L-1) + offset[n]``, where ``L`` is the node's level minus 2
-(so P3 rows count 4, P4 rows 8 and so on, in units of one P3 segment). Jobs
+``key(n, j) = j * 2^(level-1) + offset[n]``, where ``level`` is 3 to 7 (so a
+P3 row counts 4, a P4 row 8 and so on, in units of one P3 segment). Jobs
 run in increasing key; equal keys go in increasing node index. The four P7_in
 rows come before all jobs. The offsets are fixed constants of the design,
 chosen with the cycle model so that a job seldom waits for the rows it reads:
