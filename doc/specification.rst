@@ -116,15 +116,15 @@ channel group ``g`` = 0 to 7, then step, then channel pair (4 cycles a step,
 Memories
 --------
 
-=======  ==================================  =====  ==================================================
-wrapper  macro                               count  content
-=======  ==================================  =====  ==================================================
-u_pw_sram[0..7]    RM_IHPSG13_1P_512x64_c2_bm_bist  8  pointwise weights, one node each
-u_param_sram[0..1] RM_IHPSG13_1P_512x64_c2_bm_bist  2  depthwise weights, biases, fusion parameters
-u_lb_sram[0..5]    RM_IHPSG13_1P_512x64_c2_bm_bist  6  line buffers
-u_lb_big_sram[0..1] RM_IHPSG13_1P_1024x64_c2_bm_bist 2 line buffers
-u_psum_sram[0..5]  RM_IHPSG13_2P_256x32_c2_bm_bist  6  partial sums, 32 bits each of one 192-bit word
-=======  ==================================  =====  ==================================================
+====================  ==================================  =====  ===============================================
+instance              macro                               count  content
+====================  ==================================  =====  ===============================================
+``u_pw_sram``         RM_IHPSG13_1P_512x64_c2_bm_bist     8      pointwise weights, one node each
+``u_param_sram``      RM_IHPSG13_1P_512x64_c2_bm_bist     2      depthwise weights, biases, fusion parameters
+line buffers          RM_IHPSG13_1P_512x64_c2_bm_bist     6      fused windows, top-down rows, accumulators
+line buffers          RM_IHPSG13_1P_1024x64_c2_bm_bist    2      fused windows, top-down rows, accumulators
+partial sums          RM_IHPSG13_2P_256x32_c2_bm_bist     6      32 bits each of one 192-bit partial-sum word
+====================  ==================================  =====  ===============================================
 
 Line buffers
 ~~~~~~~~~~~~
