@@ -8,24 +8,24 @@ named otherwise, and ``rst_n`` is the synchronized core reset.
 Hierarchy
 ---------
 
-==================  =========================================================
-instance            contains
-==================  =========================================================
-``u_reset_core``    ``reset_sync`` of ``rst_core_n``
-``u_reset_reg``     ``reset_sync`` of ``rst_reg_n``
-``u_clock_mux``     ``clock_mux``: ``clk_reg`` in function, ``clk_core`` in test
-``u_reg_bank``      ``reg_bank`` (``clk_reg`` side of the register port)
-``u_ctrl_regs``     ``ctrl_regs`` (core side: CTRL, STATUS, SCALE, the handshake)
-``u_fin_rx``        ``fin_rx``
-``u_wgt_load``      ``wgt_load``
-``u_row_sched``     ``row_sched`` with ``resampler``, ``fusion_swish``, ``dw_conv``
-                    and the eight line-buffer wrappers
-``u_pw_array``      ``pw_array`` with ``psum_buf`` (six two-port wrappers) and ``requant``
-``u_fout_tx``       ``fout_tx``
-``u_mbist_ctrl``    ``mbist_ctrl``
-``u_pw_sram[n]``    ``sram_sp_512x64``, pointwise weights of node n
-``u_param_sram[m]`` ``sram_sp_512x64``, parameters of nodes 4m to 4m+3
-==================  =========================================================
+====================  =========================================================
+instance              contains
+====================  =========================================================
+``u_reset_core``      ``reset_sync`` of ``rst_core_n``
+``u_reset_reg``       ``reset_sync`` of ``rst_reg_n``
+``u_clock_mux``       ``clock_mux``: ``clk_reg`` in function, ``clk_core`` in test
+``u_reg_bank``        ``reg_bank`` (``clk_reg`` side of the register port)
+``u_ctrl_regs``       ``ctrl_regs`` (core side: CTRL, STATUS, SCALE, the handshake)
+``u_fin_rx``          ``fin_rx``
+``u_wgt_load``        ``wgt_load``
+``u_row_sched``       ``row_sched`` with ``resampler``, ``fusion_swish``, ``dw_conv``
+                      and the eight line-buffer wrappers
+``u_pw_array``        ``pw_array`` with ``psum_buf`` (six two-port wrappers) and ``requant``
+``u_fout_tx``         ``fout_tx``
+``u_mbist_ctrl``      ``mbist_ctrl``
+``u_pw_sram[n]``      ``sram_sp_512x64``, pointwise weights of node n
+``u_param_sram[m]``   ``sram_sp_512x64``, parameters of nodes 4m to 4m+3
+====================  =========================================================
 
 SRAM wrappers
 -------------
