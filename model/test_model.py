@@ -235,15 +235,23 @@ def check_beats(rng):
         return "first-beat flag"
     if sum(beat[0] for beat in beats) != len(schedule.input_rows()):
         return "fin tlast count"
-    # first P3 row: 17 pixels of group 0, then group 1, and segment 1 from pixel 17
-    first_p3 = next(i for i, beat in enumerate(beats) if beat[1] >> 6 & 7 == 3)
-    words = ref.feature_words(features[3])
-    expected = [(g, pixel) for g in range(8) for pixel in range(17)] + [(0, 17), (0, 18)]
-    for offset, (g, pixel) in enumerate(expected):
-        if beats[first_p3 + offset][2] != int(words[0, pixel, g]):
-            return f"fin beat {offset} of the first P3 row"
-    if beats[first_p3 + 64 * 8 - 1][0] != 1 or beats[first_p3 + 64 * 8 - 2][0] != 0:
-        return "fin tlast of the first P3 row"
+    # every row against its own tag, segments written out by hand
+    words = {level: ref.feature_words(features[level]) for level in range(3, 8)}
+    segments = {64: [range(0, 17), range(17, 33), range(33, 49), range(49, 64)],
+                32: [range(0, 17), range(17, 32)], 16: [range(16)], 8: [range(8)], 4: [range(4)]}
+    index = 0
+    for code, level, row in schedule.input_rows():
+        width = ref.level_width(level)
+        order = [(g, pixel) for segment in segments[width] for g in range(8) for pixel in segment]
+        for offset, (g, pixel) in enumerate(order):
+            tlast, tuser, word = beats[index]
+            if tuser & 0x1FF != row | code << 6 or tuser >> 10:
+                return f"fin tag at beat {index}"
+            if tlast != (offset == len(order) - 1):
+                return f"fin tlast at beat {index}"
+            if word != int(words[level][row, pixel, g]):
+                return f"fin data at beat {index} (node code {code} row {row} pixel {pixel} group {g})"
+            index += 1
 
     outputs = {node: rng.integers(-128, 128, (node_size(node),) * 2 + (64,)) for node in range(3, 8)}
     beats = ref.fout_beats(outputs)
@@ -251,6 +259,12 @@ def check_beats(rng):
         return f"fout beat count {len(beats)}"
     if sum(beat[0] for beat in beats) != 64 + 32 + 16 + 8 + 4:
         return "fout tlast count"
+    expected = []
+    for node, row, segment, count in schedule.output_segments():
+        expected += [og | (16 * segment + pixel) << 3 | row << 9 | node << 15
+                     for og in range(8) for pixel in range(count)]
+    if [beat[1] for beat in beats] != expected:
+        return "fout beat order"
     words = {node: ref.feature_words(outputs[node]) for node in outputs}
     for index, (tlast, tuser, word) in enumerate(beats):
         og, pixel, row, node = tuser & 7, tuser >> 3 & 63, tuser >> 9 & 63, tuser >> 15
