@@ -163,8 +163,9 @@ def bytes_to_word(values):
 
 
 def word_to_bytes(words):
-    words = np.ascontiguousarray(np.asarray(words, dtype="<u8"))
-    return words[..., None].view(np.int8).reshape(words.shape + (8,)).astype(np.int64)
+    words = np.asarray(words, dtype="<u8")
+    flat = np.ascontiguousarray(words.reshape(-1))
+    return flat.view(np.int8).reshape(words.shape + (8,)).astype(np.int64)
 
 
 def pack_pointwise(weights):
