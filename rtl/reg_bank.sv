@@ -78,6 +78,9 @@ module reg_bank (
 
   // Handshake
   // The state is {xfer_req, reg_ack}: idle, request, acknowledge, release.
+  // A core reset after the acknowledge drops xfer_req at once, because the core
+  // would otherwise carry out the same write again once it leaves its reset.
+  // reg_ack then stays high until reg_req falls.
   logic transfer_start;
   logic transfer_done;
 
@@ -91,13 +94,13 @@ module reg_bank (
     end else begin
       if (transfer_start) begin
         xfer_req <= 1'b1;
-      end else if (xfer_req && reg_ack && !request) begin
+      end else if (xfer_req && reg_ack && (!request || core_in_reset)) begin
         xfer_req <= 1'b0;
       end
 
       if (transfer_done) begin
         reg_ack <= 1'b1;
-      end else if (!xfer_req && reg_ack && !ack_seen) begin
+      end else if (!xfer_req && reg_ack && !ack_seen && !request) begin
         reg_ack <= 1'b0;
       end
     end
