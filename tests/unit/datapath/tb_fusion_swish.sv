@@ -5,7 +5,7 @@ module tb_fusion_swish;
   localparam int LATENCY  = 8;
 
   logic                clk = 1'b0;
-  logic                rst_n = 1'b0;
+  logic                rst_n = 1'b1;
   logic                in_valid = 1'b0;
   logic [63:0]         in_x0 = '0;
   logic [63:0]         in_x1 = '0;
@@ -64,9 +64,12 @@ module tb_fusion_swish;
   int      errors = 0;
   int      checked = 0;
 
+  // Outputs are checked from the end of the first reset on
+  logic armed = 1'b0;
+
   always @(negedge clk) begin
     cycle++;
-    if (out_valid) begin
+    if (armed && out_valid) begin
       if (expected.size() == 0) begin
         $display("ERROR cycle %0d: out_valid with nothing expected", cycle);
         errors++;
@@ -115,8 +118,11 @@ module tb_fusion_swish;
   endfunction
 
   initial begin
+    #1;
+    rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
+    armed = 1'b1;
     repeat (2) @(negedge clk);
 
     // Swish of every y at every fs, y = x0 through w0 = 128
