@@ -3,7 +3,8 @@
 // of pairs 1 to 3 of the new window, because later pushes may shift the window while
 // the 4 pairs are computed (pair 0 is read from the window in the next cycle, before
 // any later push lands). Weights load into a shadow set that replaces the active set
-// at push_group_start, once the emit in flight has read its last pair.
+// at push_group_start, once the emit in flight has read its last pair. The first beat
+// leaves DW_LATENCY = 4 cycles after the emitting push.
 module dw_conv #(
   parameter int TAG_BITS   = 16,
   parameter int DW_LATENCY = 4
@@ -274,6 +275,8 @@ module dw_conv #(
   emit_spacing_a: assert property (@(posedge clk) !(emit && reads_remain))
     else $error("dw_conv: push_emit less than 4 cycles after the previous emit");
 
+  // A switch can wait up to 3 cycles for the emit in flight, and a load in that time
+  // would change the shadow set before it is copied, so it is not allowed.
   kw_during_switch_a: assert property (@(posedge clk) !(kw_valid && (switch_request && reads_remain)))
     else $error("dw_conv: kw_valid while the weight switch waits for the emit in flight");
 

@@ -2,7 +2,8 @@
 // The step's words are held and taken two channels a cycle (pairs 0 to 3), so a
 // new step may come every 4 cycles. Each pair goes through the weighted sum, the
 // rounding to INT8, the sigmoid slope and the final product, and the results are
-// shifted into out_fused, which is valid with out_valid (FUSION_LATENCY = 8).
+// shifted into out_fused. out_fused and out_tag are valid only in the cycle of
+// out_valid, FUSION_LATENCY = 8 cycles after in_valid.
 module fusion_swish #(
   parameter int TAG_BITS       = 16,
   parameter int FUSION_LATENCY = 8
