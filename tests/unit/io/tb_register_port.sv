@@ -171,6 +171,7 @@ module tb_register_port;
   time ack_rise_time = 0;
 
   always @(negedge clk_reg) begin
+    #1;
     if (!rst_reg_n && reg_ack) begin
       fail("reg_ack high during rst_reg_n");
     end
