@@ -90,10 +90,10 @@ P6_td     -65
 P5_td     -30
 P4_td     -11
 P3_out    0
-P4_out    11
-P5_out    46
-P6_out    81
-P7_out    148
+P4_out    12
+P5_out    29
+P6_out    70
+P7_out    140
 ========  ========
 
 ``model/schedule.py`` generates the order and the input row order from these

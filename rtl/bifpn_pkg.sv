@@ -43,6 +43,6 @@ package bifpn_pkg;
   endfunction
 
   // Row-job key offsets, in units of one P3 segment
-  localparam int KEY_OFFSET [NODE_COUNT] = '{-65, -30, -11, 0, 11, 46, 81, 148};
+  localparam int KEY_OFFSET [NODE_COUNT] = '{-65, -30, -11, 0, 12, 29, 70, 140};
 
 endpackage
