@@ -95,7 +95,10 @@ module fout_tx (
 
   assign issued_words = out_issue ? {1'b0, out_issue_words} : '0;
   assign pending_next = pending + issued_words - out_valid;
-  assign words_claimed = fifo_count_next + pending_next;
+
+  // The word leaving for fout_ in this cycle is not subtracted, which keeps
+  // fout_tready out of this sum at the cost of one entry for one cycle.
+  assign words_claimed = fifo_count + word_keep + pending_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,7 +108,7 @@ module fout_tx (
     end else begin
       pending <= pending_next;
       out_room <= (words_claimed <= ROOM_LIMIT);
-      empty <= (fifo_count_next == '0) && (pending_next == '0) && !port_valid_next;
+      empty <= (fifo_count == '0) && !word_keep && (pending_next == '0) && !fout_tvalid;
     end
   end
 
