@@ -149,7 +149,10 @@ cycle.
 Line-buffer map
 ~~~~~~~~~~~~~~~
 
-(filled in from the cycle model, see ``model/cycle_model.py``)
+The map is given in ``front_end.rst`` (section Line-buffer map). It holds the
+P4_td rows in 2 slots, the P5_td rows in 3, the P6_td rows in 4, two P4 pool
+rows and one pool row each of P5, P6 and P7, which ``model/cycle_model.py``
+shows to be enough for the key order above.
 
 Pipeline
 --------

@@ -1,0 +1,276 @@
+Front end
+=========
+
+The front end turns the ``fin_`` stream into depthwise output blocks for the
+pointwise array. It runs the row jobs of the schedule one after another, and
+it also stores the array's top-down results and pools the bottom-up ones, so
+that later jobs can read them. All of it sits in ``row_sched`` with
+``resampler``, two ``fusion_swish`` units, ``dw_conv`` and the eight
+line-buffer macros.
+
+Structure
+---------
+
+We split the front end into two sequencers joined by a small FIFO of fused
+words.
+
+The fusion side walks the fusion steps of each job in stream order (segment,
+channel group, column). For every step it pops the ``fin_`` beat (``x0``),
+reads ``x1`` and ``x2`` from the stores through ``resampler`` and starts one
+of the two ``fusion_swish`` units. The units alternate, so a step can start
+every 2 cycles although each unit takes a step at most every 4. The fused
+word goes into the FIFO (8 words). Words of row 0 are not needed by any
+depthwise push, so they are written from the FIFO head straight into window
+slot 0 of their node, in a cycle that the emit side leaves free.
+
+The emit side walks the emit steps of each job with row ``j`` >= 1, one every
+4 cycles. For column ``c`` it reads rows ``j-2`` and ``j-1`` from the window,
+takes the fused word of row ``j`` from the FIFO, pushes the column into
+``dw_conv`` and writes the fused word of column ``c-2`` back over row ``j-2``.
+``dw_conv`` returns the output pixel ``c-1`` two channels a cycle, which goes
+to the array's block buffer.
+
+The fusion side opens every job in key order, checks its conditions and hands
+it to the emit side through a queue of two jobs. It is usually a few steps
+ahead, and that lead covers the one extra fusion step of segment 0 (17 fused
+columns for 16 outputs) and the jobs that only fuse or only output.
+
+Why two fusion units
+~~~~~~~~~~~~~~~~~~~~
+
+With one unit the fusion side is exactly as fast as the emit side, so every
+fusion-only job (row 0 of each node, 5,760 cycles in all) and every extra
+step of segment 0 stops the array, and the cycle model gives 233,487 cycles
+a layer. A second unit lets the fusion side run ahead and halves the
+fusion-only time, which gives 228,987 (see the results below).
+
+Row jobs
+--------
+
+The order is the key order of the specification (``KEY_OFFSET`` in
+``rtl/bifpn_pkg.sv``). ``row_sched`` keeps the next job of every node and
+picks the smallest key, ties by node index. A job is opened by the fusion side
+only when the rows it reads exist and the store slot its results will take is
+free:
+
+==============  ==========================================  ============================================
+node            reads (job ``j`` < ``H``)                   its results go to (job ``j`` >= 1, row ``j-1``)
+==============  ==========================================  ============================================
+P6_td           P7_in row ``j/2``                           P6_td store, slot ``(j-1) mod 4``
+P5_td           P6_td row ``j/2``                           P5_td store, slot ``(j-1) mod 3``
+P4_td           P5_td row ``j/2``                           P4_td store, slot ``(j-1) mod 2``
+P3_out          P4_td row ``j/2``                           P4 pool, slot ``((j-1)/2) mod 2``
+P4_out          P4_td row ``j``, P4 pool row ``j``          P5 pool
+P5_out          P5_td row ``j``, P5 pool row ``j``          P6 pool
+P6_out          P6_td row ``j``, P6 pool row ``j``          P7 pool
+P7_out          P7_in row ``j``, P7 pool row ``j``          (``fout_`` only)
+==============  ==========================================  ============================================
+
+A top-down row exists once the array has written its last word. A pool row
+``q`` is complete once both finer rows ``2q`` and ``2q+1`` have been pooled
+into it. A top-down row is free again once the finer top-down node has
+opened and fused its jobs ``2r`` and ``2r+1`` and the bottom-up node of its
+level its job ``r``. A pool row ``q`` is free once its bottom-up node has
+fused job ``q``. Only the first (even) finer row of a pool row needs the slot
+check, because the odd row accumulates into the same slot.
+
+Rows are counted per node (rows written by the array, jobs fused by the
+fusion side), so every condition is a compare of two counters.
+
+Emit steps and the seam
+-----------------------
+
+Each emit step is a period of 4 cycles. Window slot ``j mod 2`` holds row
+``j-2`` (the top row, written back) and slot ``(j-1) mod 2`` holds row ``j-1``.
+The two slots of a node are in different macros, so the top and middle reads
+of a column go in the same cycle.
+
+=====  ====================================================  =============================
+cycle  window access                                         push into ``dw_conv``
+=====  ====================================================  =============================
+p0     first step of a group, segment ``k`` > 0: read        emit of the previous column
+       column ``16k-1``
+p1     first step of a group: read column ``16k`` (``k`` >
+       0) or column 0 (``k`` = 0)
+p2     read column ``c`` (``c`` < ``W``), or write fused     first halo column, or the zero
+       column ``W-1`` (``c`` = ``W``)                        column (``k`` = 0)
+p3     write fused column ``c-2`` over row ``j-2``           second halo column, or column 0
+=====  ====================================================  =============================
+
+The emit push of column ``c`` takes the reads of p2 and goes in p0 of the next
+period, so emits are exactly 4 cycles apart and the two pushes without emit
+fall between them. Column ``W`` is the zero column of the right edge, and row
+``H`` (job ``H``) is a zero row with no fused word and no write-back.
+
+Because fused column ``c`` is written two steps late, the last two fused
+columns of a group in a segment (``16k+15`` and ``16k+16``) are still only in
+the write-back registers at the end of the group. They are saved in the seam
+(16 words of registers, two per group), and the first step of the same group
+in the next segment pushes them as the bottom row of the two halo columns,
+with rows ``j-2`` and ``j-1`` read from the window (not yet overwritten there).
+The tap words of the next group are read into ``dw_conv``'s second register
+during the current group.
+
+Line-buffer map
+---------------
+
+Words of one row are at ``base + g*W + c`` for channel group ``g`` and
+column ``c``. Window slot ``s`` of every node is in macro bank ``s``
+(``u_lb_big_sram[s]`` and ``u_lb_sram[s]``). A store with several slots keeps
+them one after another from its base. The seam, the FIFO and the write-back
+registers are flops.
+
+================  ================  =====  =====  ===========================================
+macro             content           base   slots  words a slot
+================  ================  =====  =====  ===========================================
+u_lb_big_sram[s]  P3_out window     0      1      512
+u_lb_big_sram[s]  P4_td window      512    1      256
+u_lb_big_sram[s]  P4_out window     768    1      256
+u_lb_sram[s]      P5_td window      0      1      128
+u_lb_sram[s]      P5_out window     128    1      128
+u_lb_sram[s]      P6_td window      256    1      64
+u_lb_sram[s]      P6_out window     320    1      64
+u_lb_sram[s]      P7_out window     384    1      32
+u_lb_sram[2]      P4_td store       0      2      256
+u_lb_sram[3]      P4 pool           0      2      256
+u_lb_sram[4]      P5_td store       0      3      128
+u_lb_sram[4]      P6 pool           384    1      64
+u_lb_sram[4]      P7 pool           448    1      32
+u_lb_sram[5]      P5 pool           0      1      128
+u_lb_sram[5]      P6_td store       128    4      64
+u_lb_sram[5]      P7_in             384    1      128 (4 rows of 32)
+================  ================  =====  =====  ===========================================
+
+Words 416 to 511 of ``u_lb_sram[0]`` and ``u_lb_sram[1]`` and 480 to 511 of
+``u_lb_sram[4]`` are unused. The slot counts are the fewest for which every
+writer of the key order finds its slot free (``required_slots`` in the model).
+With the offsets first proposed (P4_out 11, P5_out 46, P6_out 81, P7_out 148)
+the P5_td store needs 4 slots and the P5 pool 2, and the stores no longer fit.
+
+Port arbitration
+----------------
+
+Each macro takes one access a cycle. The two groups of macros see different
+users, so only two cases need arbitration:
+
+- Window banks (``u_lb_big_sram[0..1]``, ``u_lb_sram[0..1]``). The emit side
+  uses them in the fixed pattern above and never twice in a cycle. A row-0
+  write from the FIFO head waits for a cycle in which its macro is not used by
+  the emit side.
+- Stores (``u_lb_sram[2..5]``). The array's result words are never stalled, so
+  the resampler's writes and pool reads always win. A fusion read that meets
+  one waits a cycle, and the fusion step waits with it. The stores are placed
+  so that this is rare: the P4_td store and the P4 pool, which the array
+  writes in bursts of 128 words while the fusion side reads the other one,
+  have a macro each.
+
+A pool row of an even finer row is written without a read. For an odd finer
+row the resampler reads the accumulated word when the even pixel of a pair
+arrives and writes the maximum three cycles later, so reads and writes of
+consecutive pairs interleave at one access a cycle.
+
+The array must release a block buffer early
+-------------------------------------------
+
+The emit side fills a block (two channel groups of a segment) in exactly the
+128 cycles that the array takes to use one, so the hand-over between the two
+block buffers must not cost cycles. The cycle model assumes that
+``pw_array``
+
+- raises ``blk_free`` for a buffer when the compute of the block's last tile
+  starts (that tile reads pixel ``p`` in its cycle ``p``, and a new block's
+  beats of pixel ``p`` come at least 4 cycles later), and
+- fetches the first weight tile of the next block while that block is still
+  filling, so that its compute can start two cycles after the block is full.
+
+As committed, ``pw_array`` frees a buffer at the end of the last tile and
+fetches the first tile only after the block is full; the model then gives
+249,653 cycles.
+
+Cycle model
+-----------
+
+``model/cycle_model.py`` steps the front end and the array cycle by cycle. The
+fusion and emit sides are state machines that follow the RTL (2-cycle fusion
+steps, 4-cycle emit periods, the FIFO, the job queue, parameter and tap
+loads). The array takes a full block, computes for 128 cycles and gives its
+result words during the last input group (``npx`` words in each 16-cycle output
+tile), and the resampler's store accesses are placed at their cycles. It uses
+the key order of ``model/schedule.py`` and the offsets in the package, and it
+assumes that ``fin_`` and ``fout_`` never stall.
+
+It counts every macro access of every cycle and fails if a macro gets two. It
+tracks which row each store slot holds, and fails if a row overwrites a row
+that is still to be read, if a fusion read finds another row in its slot or
+reads a pool row before it is complete, or if the layer does not finish. It
+exits with 1 on any of these and when the layer takes more than 230,000
+cycles.
+
+Latencies used (from the committed units where they exist):
+
+=========================  ======
+item                       cycles
+=========================  ======
+``FUSION_LATENCY``         8
+``DW_LATENCY``             4
+full block to compute      2
+first result word after    8
+a tile's compute start
+parameter word load        3
+tap load (9 words)         12
+=========================  ======
+
+Results of ``python3 model/cycle_model.py``:
+
+=========================================  =========
+item                                       value
+=========================================  =========
+layer cycles                               228,987
+array-bound ideal (436 segments x 512)     223,232
+array idle, block not complete             2,790
+array idle, fusion-only jobs and lag       2,164
+array idle, start                          352
+array idle, tap loads                      242
+array idle, rows not yet written           172
+array idle, other                          39
+fused FIFO peak                            8 of 8
+store slots used at once                   every store at its slot count
+macro accesses in one cycle                at most 1
+=========================================  =========
+
+"Block not complete" is the refill after the emit side has waited, mostly
+after the fusion-only jobs and after the P6 and P7 rows, whose segments keep
+the array busy for 512 cycles with 8 or 4 pixels.
+
+Other settings, same command with options:
+
+=============================================  ================
+setting                                        layer cycles
+=============================================  ================
+one fusion unit (``--fusion-units 1``)         233,487
+FIFO of 12 words (``--fifo 12``)               228,955
+array as committed (``--block-release 15``     249,653
+``--array-start 18``)
+offsets first proposed (``--no-fit``)          232,659
+=============================================  ================
+
+The offsets were chosen by ``--search``, a coordinate descent that keeps only
+offsets whose stores fit. The margin to 230,000 is about 1,000 cycles. Longer
+unit latencies take little of it: 4 more cycles of ``DW_LATENCY`` cost 84
+cycles a layer, 8 more of the array's result latency 152.
+
+Every check was seen to fail once on a broken setting:
+
+=====================================  ==============================================================
+setting                                result
+=====================================  ==============================================================
+``--no-arbiter``                       ``VIOLATION cycle 19039: lb3 gets 2 accesses``
+``--no-slot-check --slots td1=2``      ``VIOLATION cycle 16945: td1 row 2 overwrites live row 0 in slot 0``
+``--no-read-check``                    ``VIOLATION cycle 623: td0 row 0 read from slot 0 that holds row None``
+``--slots td1=2`` (one slot fewer)     ``VIOLATION cycle 400000: layer did not finish (deadlock or too slow)``
+``--fusion-units 1``                   ``FAIL layer cycles 233487 over the limit 230000``
+=====================================  ==============================================================
+
+Not modelled: ``fin_`` gaps and ``fout_`` back-pressure, the parameter port
+taken by the array's bias reads (a few words a segment), and the P7_in rows
+arriving faster than one beat a cycle.
