@@ -158,10 +158,14 @@ module bifpn_neck (
     .mbist_fail (mbist_fail)
   );
 
+  assign busy_functional = busy & ~mbist_active;
+
   assign bist_err = (|bist_err_macro[9:0]) | bist_err_sched | bist_err_array;
   assign bist_err_macro[23:10] = '0;
 
   // Feature input
+  // A START written during the memory test must not open the feature port.
+  logic        busy_functional;
   logic        in_valid;
   logic [63:0] in_data;
   logic        in_pop;
@@ -184,7 +188,7 @@ module bifpn_neck (
     .exp_node   (exp_node),
     .exp_row    (exp_row),
     .start      (start),
-    .busy       (busy),
+    .busy       (busy_functional),
     .err_tag    (err_tag)
   );
 

@@ -162,6 +162,11 @@ module wgt_load (
       if (new_block) begin
         wgt_valid[header_memory] <= 1'b0;
       end
+
+      // The memory test overwrites every word
+      if (mbist_active) begin
+        wgt_valid <= 10'd0;
+      end
     end
   end
 
