@@ -201,6 +201,8 @@ module pw_array
   assign launch_block = block_tag[launch_sel];
   assign needs_room = launch_block.ig == 2'd3 && launch_block.node >= 3'(NODE_P3_OUT);
   assign fetch_free = !fetch_valid || fetch_count == 4'd15;
+  // Every output tile is issued, so that fout_tx can count its words in, but
+  // only tiles of nodes 3 to 7 wait for room.
   assign launch = fetch_free && full[launch_sel] && (!needs_room || out_room);
 
   always_comb begin
@@ -219,7 +221,7 @@ module pw_array
       fetch_count <= 4'd0;
       out_issue <= 1'b0;
     end else begin
-      out_issue <= launch && needs_room;
+      out_issue <= launch && launch_block.ig == 2'd3;
       if (launch) begin
         launch_og <= launch_og + 3'd1;
         half <= launch_tile.half;
@@ -453,6 +455,7 @@ module pw_array
   // second lands in the cycle before the tile's first sum reaches requant.
   logic                    bias_valid_1;
   logic                    bias_valid_2;
+  logic                    bias_high;
   logic                    bias_high_1;
   logic                    bias_high_2;
   logic [63:0]             bias_low;
@@ -483,7 +486,8 @@ module pw_array
   always_ff @(posedge clk) begin
     bias_addr[9] <= bias_tile.block.node[2];
     bias_addr[8:0] <= 9'd288 + {3'd0, bias_tile.block.node[1:0], bias_tile.og, bias_request_high};
-    bias_high_1 <= bias_request_high;
+    bias_high <= bias_request_high;
+    bias_high_1 <= bias_high;
     bias_high_2 <= bias_high_1;
   end
 
@@ -557,7 +561,8 @@ module pw_array
                                !(sum_valid && token[4].pixel == 4'd0) || $past(bias_valid_2 && bias_high_2))
     else $error("pw_array: output tile without its bias");
 
-  issue_without_room : assert property (@(posedge clk) disable iff (!rst_n) !out_issue || $past(out_room))
+  issue_without_room : assert property (@(posedge clk) disable iff (!rst_n)
+                                        !(out_issue && fetch_tile.block.node >= 3'(NODE_P3_OUT)) || $past(out_room))
     else $error("pw_array: output tile issued without room");
 
   sum_tag : assert property (@(posedge clk) disable iff (!rst_n)
