@@ -1,0 +1,156 @@
+Pointwise array
+===============
+
+``pw_array`` turns the depthwise output into the node's result words. It
+collects one input group (16 channels of up to 16 pixels) into a block buffer,
+runs the eight weight tiles of that group against it, accumulates the lane sums
+of the four input groups in ``psum_buf`` and requantizes the last group's sums
+in ``requant``. The lanes are eight ``pw_dot_product`` instances of 16
+multipliers each. The unit runs a fixed 16-cycle rhythm per tile, so a segment
+takes 512 cycles whatever its width, and nothing is ever stalled once a tile
+has been launched.
+
+Tile schedule
+-------------
+
+A tile is launched when the block it reads is complete, the weight port is
+free (the previous tile's 16 reads are done) and, for the last input group of
+nodes 3 to 7, ``out_room`` is high. Tiles of one block run over ``og`` 0 to 7,
+and the blocks alternate between the two buffers in arrival order. Taking the
+launch cycle as ``L``:
+
+==============  ================================================================
+cycle           step
+==============  ================================================================
+``L``           launch decision (from registers and ``out_room``)
+``L+1``         ``out_issue`` for a last-group tile; first weight read
+``L+1..L+16``   weight reads ``k`` = 0 to 15, word ``(ig*8+og)*16+k``
+``L+3..L+17``   words 0 to 14 land in the next tile
+``L+18``        word 15 and the next tile load the current tile; pixel 0 selected;
+                bias word 0 requested (last group only)
+``L+19``        bias word 1 requested (last group only)
+``L+18+p``      pixel ``p`` selected from the block buffer
+``+1``          products and quarter sums; partial-sum read on port A
+``+2``          lane sums
+``+3``          partial-sum add (the macro data arrives now)
+``+4``          write back on port B (groups 0 to 2), or bias add in ``requant``
+``+5``          scale multiply and rounding constant
+``+6``          shift and saturation
+``+7``          ``out_valid`` (last group only)
+==============  ================================================================
+
+The next launch can follow in ``L+16``, so back-to-back tiles keep the weight
+port busy every cycle, including across segments and nodes. Pixels at or above
+``seg_pixels`` still take their cycle but make no partial-sum access and no
+output.
+
+Latencies
+~~~~~~~~~
+
+=====================================================  ==========
+from                                                   cycles
+=====================================================  ==========
+``out_issue`` to the tile's first result word          24
+first to last result word of a tile                    ``seg_pixels - 1``
+last beat of a block to its first launch decision      2
+last beat of the last block of a segment to its first  27
+result word, with the array free
+=====================================================  ==========
+
+The bench checks the first of these on every tile.
+
+Block buffers and ``blk_free``
+------------------------------
+
+Each beat is registered and then written into one 16-bit cell of the buffer
+being filled. ``blk_free`` is high when the buffer that the next block will use
+is free, so the front end may start a block in any cycle where it is high,
+including the cycle after the last beat of the previous block. A buffer is
+freed once the pixel select of its ``og`` 7 tile has read pixel 15. An
+assertion checks that no beat lands in a full buffer.
+
+Partial sums
+------------
+
+``psum_buf`` keeps one 192-bit word per ``(half, og, pixel)`` at address
+``half*128 + og*16 + pixel``. The half toggles with each new segment (input
+group 0, output group 0). Each valid pixel makes one request:
+
+=============  ==============  ===============  ===================
+input group    port A (read)   port B (write)   result
+=============  ==============  ===============  ===================
+0              none            ``+4``           none
+1, 2           ``+1``          ``+4``           none
+3              ``+1``          none             to ``requant``
+=============  ==============  ===============  ===================
+
+So each port serves at most one request a cycle (at most 768 accesses a
+segment), and the read, add and write of a word span 4 cycles. The macros have
+no collision logic. A request to a word whose write is still in flight (one,
+two or three requests back) takes the sum from the pipeline instead of the
+macro and does not read port A. In the array's tile order a word is requested
+again only after at least 128 cycles, so forwarding never happens there. The
+instance in ``pw_array`` sets ``MIN_REREAD`` to 128, which turns on an
+assertion that it never does, and ``tb_psum_buf`` exercises all three paths
+with back-to-back requests. Further assertions check that the memory test and
+the array never use the macros in one cycle, and that ports A and B never
+address the same word in one cycle.
+
+Requantization
+--------------
+
+``requant`` works on eight lanes and gives ``q = sat8(((p + bias) * scale +
+rnd(sh)) >>> sh)`` with the sum ``p`` in 24 bits, ``p + bias`` in 25 and the
+product plus rounding constant in 42. The two bias words of the output group
+are read in the first two cycles of each last-group tile and the second lands
+in the cycle before the tile's first sum reaches ``requant``. Scale and shift
+are selected by the word's node.
+
+Output flow control
+-------------------
+
+Every last-group tile pulses ``out_issue`` with ``out_issue_words`` equal to
+``seg_pixels``, because ``fout_tx`` ends one pending word for every result
+word of any node. Only tiles of nodes 3 to 7 wait for ``out_room``. A tile of
+nodes 0 to 2 never enters the FIFO, so issuing it only makes ``out_room``
+more cautious for a while.
+
+Registers and clock gates
+-------------------------
+
+Counted from the RTL. Datapath registers have no reset.
+
+==================================  =========  =======================================
+group                               registers  clocking
+==================================  =========  =======================================
+block buffers (2 x 16 x 16 bytes)   4,096      256 gates, one per 16-bit cell
+weight tiles (next 15, current 16)  1,984      31 gates, one per 64-bit word
+activation register                 128
+product and lane-sum stages         736
+tile and pixel tags, control        ~300
+partial-sum pipeline and forwarding 611        3 gates (sum and its two delayed copies)
+bias registers                      192        2 gates
+requant stages                      ~690
+total                               ~8,700
+==================================  =========  =======================================
+
+The gates are ``clock_gate`` wrappers with ``test_enable`` tied to
+``test_mode``. A gated 16-bit cell costs about a third of the area of the same
+cell with a hold multiplexer per bit. The forwarding copies (384 registers)
+exist only for tile orders other than this one.
+
+Verification
+------------
+
+``tests/unit/pw_array`` holds two benches, run with ``make`` there. They use the
+cell and macro models of the PDK as they lie.
+
+``tb_pw_array`` draws random weights, biases and inputs, computes every result
+word in the bench and compares data and tags of every ``out_valid`` word. It
+runs back-to-back rows of 8 and 4 pixels of different nodes (and checks that the
+weight reads have no gap), full-scale sums (all inputs -128 against weights of
+-128, ``p`` = 2^20), random rows of all nodes with front-end gaps and a slow
+output side, and 3,000 cycles with the output FIFO not drained.
+
+``tb_psum_buf`` runs 20,000 random requests on six words, mostly back to back,
+then one segment in the array's order, and tests the memory-test compare.
