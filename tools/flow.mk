@@ -1,0 +1,36 @@
+# Tool commands for the Makefile's stages
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+
+# Synthesis
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
+	@mkdir -p $(@D)
+	THREADS=$(THREADS) $(SYNTH_TOOL) --run-record $(@D)/run.json tools/synth.tcl $(@D) $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+	  || { tail -30 $(@D)/synth.log; exit 1; }
+	$(PYTHON) scripts/count_cells.py $(@D)/cells_by_module.rpt > $(@D)/units.rpt
+
+# Layout stages, each from the database of the one before
+PNR_RUN = BUILD=$(BUILD) THREADS=$(THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) $(PNR_TOOL) -exit
+
+$(FLOORPLAN_DEF): $(SYNTH_NETLIST) $(FLOW_SETUP) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+	@mkdir -p $(@D)
+	$(PNR_RUN) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -30 $(BUILD)/floorplan.log; exit 1; }
+
+$(PLACE_DEF): $(FLOORPLAN_DEF) $(FLOW_SETUP) flow/place.tcl flow/scan.tcl
+	$(PNR_RUN) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -30 $(BUILD)/place.log; exit 1; }
+
+$(CTS_DEF): $(PLACE_DEF) $(FLOW_SETUP) flow/cts.tcl
+	$(PNR_RUN) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }
+
+$(ROUTE_DEF): $(CTS_DEF) $(FLOW_SETUP) flow/route.tcl
+	$(PNR_RUN) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
+
+# Timing of one stage in each sign-off mode
+$(BUILD)/reports/%.timing: $(BUILD)/%.def $(FLOW_SETUP) flow/report.tcl
+	@mkdir -p $(@D)
+	for mode in $(REPORT_MODES); do \
+	  STAGE_DEF=$< REPORT_MODE=$$mode $(PNR_RUN) flow/report.tcl > $(@D)/$*.$$mode.log 2>&1 \
+	    || { tail -30 $(@D)/$*.$$mode.log; exit 1; }; \
+	done
+	cat $(foreach mode,$(REPORT_MODES),$(@D)/$*.$(mode).summary) > $@
