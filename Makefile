@@ -1,0 +1,48 @@
+# bifpn_neck implementation flow
+
+DESIGN ?= bifpn_neck
+BUILD ?= build/flow
+THREADS ?= 4
+PYTHON ?= python3
+
+RTL_FILES ?= rtl/bifpn_pkg.sv $(filter-out rtl/bifpn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILE = flow/bifpn_neck.sdc
+FLOW_SETUP = flow/setup.tcl $(SDC_FILE)
+
+SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+FLOORPLAN_DEF = $(BUILD)/2_floorplan.def
+PLACE_DEF = $(BUILD)/3_place.def
+CTS_DEF = $(BUILD)/4_cts.def
+ROUTE_DEF = $(BUILD)/5_route.def
+
+REPORT_MODES ?= func mbist
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+
+.PHONY: all synth floorplan place cts route check-floorplan place-timing early clean
+
+all: place
+
+synth: $(SYNTH_NETLIST)
+
+floorplan: $(FLOORPLAN_DEF)
+
+place: $(PLACE_DEF)
+
+cts: $(CTS_DEF)
+
+route: $(ROUTE_DEF)
+
+place-timing: $(BUILD)/reports/3_place.timing
+
+check-floorplan: $(PLACE_DEF)
+	openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl \
+	  -def $(PLACE_DEF) -setup flow/setup.tcl > $(BUILD)/check_floorplan.log 2>&1; \
+	  status=$$?; cat $(BUILD)/check_floorplan.log | grep -E '^(PASS|FAIL|ERROR)'; exit $$status
+
+early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
+
+clean:
+	rm -rf $(BUILD)
+
+include tools/flow.mk

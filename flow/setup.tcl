@@ -1,0 +1,96 @@
+# Libraries, corners and floorplan figures shared by every stage of bifpn_neck
+
+set design bifpn_neck
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count $thread_count
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set rc_rules $platform_dir/IHP_rcx_patterns.rules
+
+# Floorplan figures, derived in doc/floorplan.rst
+# The outline is provisional until RTL freeze.
+set die_width 3000.0
+set die_height 2308.0
+set core_margin 10.0
+set keepout_size 250.0
+set utilization_target 0.62
+set macro_column_gap 20.0
+set macro_halo 6.0
+set back_to_back_gap 10.0
+set weight_channel 100.0
+set weight_lower_channel 60.0
+set front_channel 100.0
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+
+# Scan
+set scan_chain_count 8
+set scan_flop_map {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set lockup_latch sg13g2_dllrq_1
+
+# Corners
+define_corners slow fast
+read_liberty -corner slow $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $sram_masters {
+  read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# Layouts
+read_lef $cell_dir/lef/sg13g2_tech.lef
+read_lef $cell_dir/lef/sg13g2_stdcell.lef
+foreach master $sram_masters {
+  read_lef $sram_dir/lef/$master.lef
+}
+
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp}
+
+# Supply pins of cells and SRAMs
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+}
+
+# Until the clock tree is built, the SRAM clock pins are timed as if they already
+# sat on their own branch, which arrives macro_clock_lead ns ahead of the registers.
+set macro_clock_lead 1.2
+proc lead_macro_clocks {} {
+  set pins {}
+  foreach master $::sram_masters {
+    foreach pin_name {A_CLK A_BIST_CLK B_CLK B_BIST_CLK} {
+      foreach inst [get_cells -quiet -filter "ref_name == $master" *] {
+        set pin [get_pins -quiet [get_full_name $inst]/$pin_name]
+        if {[llength $pin]} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  set_clock_latency -$::macro_clock_lead $pins
+  return [llength $pins]
+}
+
+# Reads the database of an earlier stage and its constraints
+proc load_stage {def_file} {
+  read_def $def_file
+  read_sdc flow/bifpn_neck.sdc
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+  connect_supplies
+}

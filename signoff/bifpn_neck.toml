@@ -1,0 +1,79 @@
+# Sign-off configuration of bifpn_neck
+include = "signoff/bifpn_neck.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/bifpn_neck.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/bifpn_neck.gds"
+
+# Modes, all from one constraints file that reads SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["flow/bifpn_neck.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/bifpn_neck.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/bifpn_neck.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/bifpn_neck.sdc"]
+
+# SRAMs from the kit
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Supply taps: five on each TopMetal2 strap of the horizontal centre line, 0.5 mm apart
+[power.sources]
+VDD = [["TopMetal2", 500.0, 1129.0], ["TopMetal2", 1000.0, 1129.0], ["TopMetal2", 1500.0, 1129.0], ["TopMetal2", 2000.0, 1129.0], ["TopMetal2", 2500.0, 1129.0]]
+VSS = [["TopMetal2", 500.0, 1159.0], ["TopMetal2", 1000.0, 1159.0], ["TopMetal2", 1500.0, 1159.0], ["TopMetal2", 2000.0, 1159.0], ["TopMetal2", 2500.0, 1159.0]]
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched in placement order after global placement"
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bank.xfer_req", "u_ctrl_regs.xfer_ack"]
+modes = ["func", "mbist"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bank.xfer_wr", "u_reg_bank.xfer_addr", "u_reg_bank.xfer_wdata", "u_ctrl_regs.xfer_rdata"]
+modes = ["func", "mbist"]
+reason = "held from before the request until the acknowledge, and read only behind the synchronized request or acknowledge"
+
+# Resets and static inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func", "mbist"]
+reason = "asserted asynchronously, released through a two-flop synchronizer of each clock that they reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset synchronizers are bypassed and the tester drives both resets at the scan timing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+reason = "strapped for a whole memory test run and taken in through a two-flop synchronizer"
