@@ -134,10 +134,49 @@ requant stages                      ~690
 total                               ~8,700
 ==================================  =========  =======================================
 
+The trial synthesis below found 8,880 registers, which includes the 228 of the
+six macro wrappers.
+
 The gates are ``clock_gate`` wrappers with ``test_enable`` tied to
 ``test_mode``. A gated 16-bit cell costs about a third of the area of the same
 cell with a hold multiplexer per bit. The forwarding copies (384 registers)
 exist only for tile orders other than this one.
+
+Trial synthesis
+---------------
+
+``pw_array`` was synthesized alone from the RTL of commit 8bad18f, against the
+slow library (1.08 V, 125 C) and a 7.692 ns clock with 230 ps of uncertainty and
+2 ns of input and output delay. The macros are counted apart.
+
+=============================  ==============================
+figure                         value
+=============================  ==============================
+standard cells                 73,247
+cell area                      1.066 mm2 (without scan)
+registers                      8,880 (0.435 mm2)
+clock gates                    292
+two-port macros                6
+=============================  ==============================
+
+Static timing of that netlist, without wires and with ideal clocks, gave these
+worst stages. The synthesis itself estimated 0.11 ns to spare with wires and
+the clock tree, after trading the rest of the slack for area.
+
+=========================================  =========  =======
+stage (endpoint)                           arrival    slack
+=========================================  =========  =======
+macro read into the wrapper register       5.50 ns    1.76 ns
+scale multiply (``requant.scaled``)        5.42 ns    1.84 ns
+partial-sum add (``psum_buf.sum_data``)    5.39 ns    1.87 ns
+quarter sums (``pw_dot_product.quarter``)  5.26 ns    1.99 ns
+bias add (``requant.biased``)              5.20 ns    2.06 ns
+lane sums (``pw_dot_product.sum``)         4.58 ns    2.67 ns
+port A enable with forwarding check        1.90 ns    4.54 ns
+=========================================  =========  =======
+
+Scan flops add about 0.12 mm2 to the cell area. Placement, routing and hold
+were not run.
 
 Verification
 ------------
