@@ -1,9 +1,9 @@
 // Partial-sum store of the pointwise array. Six two-port macros side by side
 // hold one word of eight 24-bit sums. A request reads its word on port A, adds
 // the lane sums that arrive two cycles later and writes the result back on
-// port B one cycle after that; a first request adds to zero and reads nothing,
-// and a last request hands the result on instead of writing it. A request that
-// reads a word whose write is still in flight takes the sum from the pipeline.
+// port B one cycle after that. A first request adds to zero without a read, a
+// last one hands the result on instead of writing it, and a request to a word
+// whose write is still in flight takes the sum from the pipeline.
 module psum_buf #(
   parameter int unsigned LANES = 8,
   // Requests to one word are at least this many cycles apart (4 or more turns the forwarding check on)

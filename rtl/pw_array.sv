@@ -1,8 +1,8 @@
 // Pointwise array. The depthwise output of one input group (16 channels of up
 // to 16 pixels) is collected into one of two block buffers. For each block the
 // array runs eight weight tiles of 16 inputs by 8 outputs, one per output
-// group, holding each tile for 16 cycles while the pixels stream through one a
-// cycle; the next tile is read from the node's weight SRAM meanwhile. The lane
+// group, and holds each tile for 16 cycles while the pixels stream through one
+// a cycle and the next tile is read from the node's weight SRAM. The lane
 // sums are accumulated over the four input groups in psum_buf, and the last
 // input group goes on to requant, which gives one result word a cycle.
 module pw_array
