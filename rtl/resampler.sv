@@ -313,12 +313,18 @@ module resampler (
   // Checks
   // The td and pool words of one burst go to different macros or cycles, and
   // pairs never overlap, so the array side alone never needs a macro twice.
+  logic [1:0] write_macro;
+  logic       array_single_ok;
+
+  assign write_macro = pair_place[5].macro;
+  assign array_single_ok = !(take_td && pool_read && td_place.macro == pool_place.macro)
+                           && !(take_td && pool_write && td_place.macro == write_macro)
+                           && !(pool_read && pool_write && pool_place.macro == write_macro);
+
   array_single_access_a: assert property (@(posedge clk) disable iff (!rst_n)
-    !(take_td && pool_read && td_place.macro == pool_place.macro)
-    && !(take_td && pool_write && td_place.macro == pair_place[5].macro)
-    && !(pool_read && pool_write && pool_place.macro == pair_place[5].macro));
+    array_single_ok);
   pair_in_order_a: assert property (@(posedge clk) disable iff (!rst_n)
-    take_pool && !pair_first |-> even_valid);
+    !(take_pool && !pair_first) || even_valid);
   read_not_with_load_a: assert property (@(posedge clk) disable iff (!rst_n)
     !(read_grant && load_grant && read_place.macro == load_place.macro));
 

@@ -376,6 +376,9 @@ module row_sched
   logic       f_direct;
   logic       needs_x2;
   logic       f_stored_x0;
+  logic [6:0] f_width;
+  logic [1:0] f_last_segment;
+  logic [6:0] f_end_column;
 
   assign f_busy = f_state == F_PARAM || f_state == F_RUN;
   assign needs_x2 = f_node >= 3'd4;
@@ -384,7 +387,7 @@ module row_sched
   assign job_open = f_state == F_PICK && pick_wait == 3'd0 && cand_valid && cand_ready
                     && (cand_job == '0 ? direct_idle : !queue_full);
 
-  assign f_item_last = f_c == fusion_last(f_node, f_k) && f_g == 3'd7 && f_k == last_segment(f_node);
+  assign f_item_last = f_c == f_end_column && f_g == 3'd7 && f_k == f_last_segment;
   // P7_out takes no fin_ row: its x0 is P7_in from the store and its x1 the P7 pool.
   assign f_stored_x0 = f_node == 3'd7;
   assign f_issue = f_state == F_RUN && f_phase && (in_valid || f_stored_x0) && credit_ok && (!needs_x2 || read_grant);
@@ -424,7 +427,7 @@ module row_sched
         end
         F_PARAM: begin
           if (param_done) begin
-            f_state <= (f_job < node_width(f_node)) ? F_RUN : F_PICK;
+            f_state <= (f_job < f_width) ? F_RUN : F_PICK;
             f_phase <= 1'b0;
           end
         end
@@ -452,16 +455,20 @@ module row_sched
     if (job_open) begin
       f_node <= cand_node;
       f_job <= cand_job;
+      f_width <= node_width(cand_node);
+      f_last_segment <= last_segment(cand_node);
+      f_end_column <= fusion_last(cand_node, 2'd0);
     end
     if (f_state == F_PARAM) begin
       f_k <= 2'd0;
       f_g <= 3'd0;
       f_c <= 7'd0;
     end else if (f_issue) begin
-      if (f_c == fusion_last(f_node, f_k)) begin
+      if (f_c == f_end_column) begin
         f_g <= f_g + 3'd1;
         if (f_g == 3'd7) begin
           f_k <= f_k + 2'd1;
+          f_end_column <= fusion_last(f_node, f_k + 2'd1);
           f_c <= {f_k + 2'd1, 4'd0} + 7'd1;
         end else begin
           f_c <= (f_k == 2'd0) ? 7'd0 : {f_k, 4'd0} + 7'd1;
@@ -480,7 +487,7 @@ module row_sched
 
   // fin_ beats: P7_in rows first, then the row of each fusing job
   assign exp_valid = f_state == F_P7IN
-                     || ((f_state == F_RUN || f_state == F_PARAM) && f_job < node_width(f_node) && !f_stored_x0);
+                     || ((f_state == F_RUN || f_state == F_PARAM) && f_job < f_width && !f_stored_x0);
   assign exp_node = (f_state == F_P7IN) ? 3'(FIN_NODE_P7_IN) : f_node;
   assign exp_row = (f_state == F_P7IN) ? {4'd0, p7_row} : f_job[5:0];
   assign in_pop = (f_state == F_P7IN && load_grant) || (f_issue && !f_stored_x0);
@@ -644,38 +651,49 @@ module row_sched
   logic [1:0] direct_k;
   logic [2:0] direct_g;
   logic [6:0] direct_c;
-  logic [8:0] direct_pending;
+  logic       direct_busy;
+  logic [1:0] direct_last_segment;
   logic       direct_big;
+  logic [6:0] direct_end_column;
   logic [9:0] direct_addr;
   logic       e_use_big [2];
   logic       e_use_small [2];
+  logic       e_block_big [2];
+  logic       e_block_small [2];
 
-  assign direct_big = window_big(direct_node);
   assign direct_addr = window_addr(direct_node, direct_g, direct_c);
-  assign direct_write = head_direct && !(direct_big ? e_use_big[0] : e_use_small[0]);
-  assign direct_idle = direct_pending == '0;
+  assign direct_write = head_direct && !(direct_big ? e_block_big[0] : e_block_small[0]);
+  assign direct_idle = !direct_busy;
 
+  // Busy from the open of a row-0 job to the write of its last word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      direct_pending <= '0;
+      direct_busy <= 1'b0;
     end else if (start) begin
-      direct_pending <= '0;
-    end else begin
-      direct_pending <= direct_pending + 9'(f_issue && f_direct) - 9'(direct_write);
+      direct_busy <= 1'b0;
+    end else if (job_open && cand_job == '0) begin
+      direct_busy <= 1'b1;
+    end else if (direct_write && direct_c == direct_end_column && direct_g == 3'd7
+                 && direct_k == direct_last_segment) begin
+      direct_busy <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (job_open && cand_job == '0) begin
       direct_node <= cand_node;
+      direct_big <= window_big(cand_node);
+      direct_last_segment <= last_segment(cand_node);
+      direct_end_column <= fusion_last(cand_node, 2'd0);
       direct_k <= 2'd0;
       direct_g <= 3'd0;
       direct_c <= 7'd0;
     end else if (direct_write) begin
-      if (direct_c == fusion_last(direct_node, direct_k)) begin
+      if (direct_c == direct_end_column) begin
         direct_g <= direct_g + 3'd1;
         if (direct_g == 3'd7) begin
           direct_k <= direct_k + 2'd1;
+          direct_end_column <= fusion_last(direct_node, direct_k + 2'd1);
           direct_c <= {direct_k + 2'd1, 4'd0} + 7'd1;
         end else begin
           direct_c <= (direct_k == 2'd0) ? 7'd0 : {direct_k, 4'd0} + 7'd1;
@@ -750,12 +768,15 @@ module row_sched
   logic [1:0] e_need;
   logic       taps_ready;
   logic [6:0] e_width;
+  logic [1:0] e_last_segment;
+  logic [6:0] e_end_column;
+  logic       e_big;
+  logic       e_inside;
+  logic       e_edge;
+  logic       e_back;
 
-  assign e_width = node_width(e_node);
-  assign e_fused = e_job < e_width;
-  assign e_top_rows = e_job >= 7'd2;
-  assign e_group_last = e_c == emit_last(e_node, e_k);
-  assign e_job_last = e_group_last && e_g == 3'd7 && e_k == last_segment(e_node);
+  assign e_group_last = e_c == e_end_column;
+  assign e_job_last = e_group_last && e_g == 3'd7 && e_k == e_last_segment;
   assign e_need = 2'(e_fused && e_c < e_width) + 2'(e_fused && e_first && e_k == 2'd0);
   assign e_go = e_active && e_p == 2'd0
                 && (!e_first || taps_ready)
@@ -783,11 +804,18 @@ module row_sched
     end
   end
 
+  // Job constants are taken into registers when the job starts.
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       e_node <= queue_head_node;
       e_job <= queue_head_job;
       e_ds <= queue_head_ds;
+      e_width <= node_width(queue_head_node);
+      e_fused <= queue_head_job < node_width(queue_head_node);
+      e_top_rows <= queue_head_job >= 7'd2;
+      e_big <= window_big(queue_head_node);
+      e_last_segment <= last_segment(queue_head_node);
+      e_end_column <= emit_last(queue_head_node, 2'd0);
       e_k <= 2'd0;
       e_g <= 3'd0;
       e_c <= 7'd1;
@@ -798,6 +826,7 @@ module row_sched
         e_g <= e_g + 3'd1;
         if (e_g == 3'd7) begin
           e_k <= e_k + 2'd1;
+          e_end_column <= emit_last(e_node, e_k + 2'd1);
           e_c <= {e_k + 2'd1, 4'd0} + 7'd1;
         end else begin
           e_c <= {e_k, 4'd0} + 7'd1;
@@ -805,6 +834,15 @@ module row_sched
       end else begin
         e_c <= e_c + 7'd1;
       end
+    end
+  end
+
+  // Column flags of the step, registered in p0 and used from p1 on
+  always_ff @(posedge clk) begin
+    if (e_p == 2'd0) begin
+      e_inside <= e_c < e_width;
+      e_edge <= e_c == e_width;
+      e_back <= e_c >= 7'd2;
     end
   end
 
@@ -818,10 +856,8 @@ module row_sched
   logic [63:0] seam_old [8];
   logic [63:0] seam_new [8];
   logic       e_top_bank;
-  logic       e_big;
 
   assign e_top_bank = e_job[0];
-  assign e_big = window_big(e_node);
 
   always_comb begin
     e_read = 1'b0;
@@ -840,25 +876,35 @@ module row_sched
           e_read_column = {1'b0, e_k, 4'd0};
         end
         2'd2: begin
-          e_read = e_c < e_width;
-          e_write = e_c == e_width && e_fused;
+          e_read = e_inside;
+          e_write = e_edge && e_fused;
           e_write_column = e_width - 7'd1;
           e_write_word = write_back[0];
         end
         default: begin
-          e_write = e_fused && e_c >= 7'd2;
+          e_write = e_fused && e_back;
         end
       endcase
     end
   end
 
-  assign e_pop = e_active && e_fused && ((e_p == 2'd1 && e_first && e_k == 2'd0) || (e_p == 2'd2 && e_c < e_width));
+  assign e_pop = e_active && e_fused && ((e_p == 2'd1 && e_first && e_k == 2'd0) || (e_p == 2'd2 && e_inside));
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_window_use
     logic bank_used;
+    logic bank_may_read;
+    logic bank_may_use;
     assign bank_used = (e_read && (e_top_rows || 1'(bank) != e_top_bank)) || (e_write && 1'(bank) == e_top_bank);
     assign e_use_big[bank] = bank_used && e_big;
     assign e_use_small[bank] = bank_used && !e_big;
+    // A first step's p0 read depends on the step starting; the row-0 writer
+    // keeps off that cycle either way, so it does not wait on the start condition.
+    assign bank_may_read = e_active && ((e_p == 2'd0 && e_first && e_k != 2'd0) || (e_p == 2'd1 && e_first)
+                                        || (e_p == 2'd2 && e_inside));
+    assign bank_may_use = (bank_may_read && (e_top_rows || 1'(bank) != e_top_bank))
+                          || (e_write && 1'(bank) == e_top_bank);
+    assign e_block_big[bank] = bank_may_use && e_big;
+    assign e_block_small[bank] = bank_may_use && !e_big;
   end
 
   // Write-back registers: fused column c in [0], c-1 in [1], c-2 in [2]
@@ -873,11 +919,11 @@ module row_sched
         write_back[1] <= seam_old[e_g];
       end
     end else if (e_active && e_p == 2'd2) begin
-      write_back[0] <= (e_fused && e_c < e_width) ? head_word : 64'd0;
+      write_back[0] <= (e_fused && e_inside) ? head_word : 64'd0;
       write_back[1] <= write_back[0];
       write_back[2] <= write_back[1];
     end
-    if (e_active && e_p == 2'd3 && e_group_last && e_k != last_segment(e_node)) begin
+    if (e_active && e_p == 2'd3 && e_group_last && e_k != e_last_segment) begin
       seam_new[e_g] <= write_back[0];
       seam_old[e_g] <= write_back[1];
     end
@@ -906,7 +952,7 @@ module row_sched
   logic [4:0]  e_pixels;
 
   assign e_pixels = (e_width >= 7'd16) ? 5'd16 : 5'(e_width);
-  assign e_tag = {e_node, e_job[5:0] - 6'd1, e_k, e_pixels, e_k == last_segment(e_node),
+  assign e_tag = {e_node, e_job[5:0] - 6'd1, e_k, e_pixels, e_k == e_last_segment,
                   e_g[0] && e_group_last, e_g[0], 4'(e_c - 7'd1)};
   assign halo_push = e_active && e_p == 2'd3 && e_first;
   assign halo_rows = e_k != 2'd0;
@@ -932,7 +978,7 @@ module row_sched
       pre_bottom <= (e_k != 2'd0) ? seam_new[e_g] : write_back[1];
     end
     if (e_active && e_p == 2'd3) begin
-      emit_rows <= e_c < e_width;
+      emit_rows <= e_inside;
       emit_top <= e_top_rows;
       emit_big <= e_big;
       emit_bank <= e_top_bank;
@@ -1013,7 +1059,7 @@ module row_sched
     tap_target_valid = 1'b0;
     tap_node = e_node;
     tap_group = e_g + 3'd1;
-    if (e_active && !(e_g == 3'd7 && e_k == last_segment(e_node))) begin
+    if (e_active && !(e_g == 3'd7 && e_k == e_last_segment)) begin
       tap_target_valid = 1'b1;
     end else if (!queue_empty) begin
       tap_target_valid = 1'b1;
@@ -1394,7 +1440,7 @@ module row_sched
   // End of the layer
   // ------------------------------------------------------------------
   assign sched_done = f_state == F_DONE && !e_active && queue_empty && fifo_count == '0
-                      && !fire_valid[1] && !fire_valid[2] && !fire_valid[3] && direct_pending == '0
+                      && !fire_valid[1] && !fire_valid[2] && !fire_valid[3] && !direct_busy
                       && !pre_push && !emit_stage && !emit_push && emits_pending == '0 && !dw_out_valid
                       && store_idle && !out_valid;
 
@@ -1410,32 +1456,66 @@ module row_sched
     !(e_read && e_write));
 
   // A top-down row goes only into a slot whose old row has been read by all its jobs.
+  logic td_slot_live_ok;
+  logic pool_slot_live_ok;
+  logic td_read_ok;
+  logic pool_read_ok;
+  logic row_start;
+
+  assign row_start = out_valid && out_pixel == '0 && out_og == '0;
+
+  always_comb begin
+    case (out_node)
+      3'd0: td_slot_live_ok = td_slot_free(3'd0, {1'b0, out_row}, fused_jobs[1], fused_jobs[6]);
+      3'd1: td_slot_live_ok = td_slot_free(3'd1, {1'b0, out_row}, fused_jobs[2], fused_jobs[5]);
+      3'd2: td_slot_live_ok = td_slot_free(3'd2, {1'b0, out_row}, fused_jobs[3], fused_jobs[4]);
+      default: td_slot_live_ok = 1'b1;
+    endcase
+    case (out_node)
+      3'd3: pool_slot_live_ok = pool_slot_free(3'd3, {1'b0, out_row}, fused_jobs[4]);
+      3'd4: pool_slot_live_ok = pool_slot_free(3'd4, {1'b0, out_row}, fused_jobs[5]);
+      3'd5: pool_slot_live_ok = pool_slot_free(3'd5, {1'b0, out_row}, fused_jobs[6]);
+      3'd6: pool_slot_live_ok = pool_slot_free(3'd6, {1'b0, out_row}, fused_jobs[7]);
+      default: pool_slot_live_ok = 1'b1;
+    endcase
+  end
+
   td_slot_live_a: assert property (@(posedge clk) disable iff (!rst_n)
-    out_valid && out_node <= 3'd2 && out_pixel == '0 && out_og == '0 |->
-    (out_node == 3'd0 && td_slot_free(3'd0, {1'b0, out_row}, fused_jobs[1], fused_jobs[6]))
-    || (out_node == 3'd1 && td_slot_free(3'd1, {1'b0, out_row}, fused_jobs[2], fused_jobs[5]))
-    || (out_node == 3'd2 && td_slot_free(3'd2, {1'b0, out_row}, fused_jobs[3], fused_jobs[4])));
+    !row_start || td_slot_live_ok);
 
   // A pool row starts only in a slot whose old row has been fused by its node.
   pool_slot_live_a: assert property (@(posedge clk) disable iff (!rst_n)
-    out_valid && out_node >= 3'd3 && out_node <= 3'd6 && out_pixel == '0 && out_og == '0 |->
-    pool_slot_free(out_node, {1'b0, out_row}, fused_jobs[out_node + 3'd1]));
+    !row_start || pool_slot_live_ok);
 
   // Fusion reads find their rows complete: top-down rows written, pool rows fully pooled.
+  always_comb begin
+    case (f_node)
+      3'd1, 3'd2, 3'd3: td_read_ok = td_rows[2'(f_node - 3'd1)] > (f_job >> 1);
+      3'd4: td_read_ok = td_rows[2] > f_job;
+      3'd5: td_read_ok = td_rows[1] > f_job;
+      3'd6: td_read_ok = td_rows[0] > f_job;
+      default: td_read_ok = 1'b1;
+    endcase
+    case (f_node)
+      3'd4: pool_read_ok = pooled_rows[3] >= {f_job[5:0], 1'b0} + 7'd2;
+      3'd5: pool_read_ok = pooled_rows[4] >= {f_job[5:0], 1'b0} + 7'd2;
+      3'd6: pool_read_ok = pooled_rows[5] >= {f_job[5:0], 1'b0} + 7'd2;
+      3'd7: pool_read_ok = pooled_rows[6] >= {f_job[5:0], 1'b0} + 7'd2;
+      default: pool_read_ok = 1'b1;
+    endcase
+  end
+
   td_read_complete_a: assert property (@(posedge clk) disable iff (!rst_n)
-    read_grant && !f_phase && f_node >= 3'd1 && f_node <= 3'd6 |->
-    (f_node <= 3'd3 && td_rows[2'(f_node - 3'd1)] > (f_job >> 1))
-    || (f_node >= 3'd4 && td_rows[2'(3'd6 - f_node)] > f_job));
+    !(read_grant && !f_phase) || td_read_ok);
   pool_read_complete_a: assert property (@(posedge clk) disable iff (!rst_n)
-    read_grant && f_phase && f_node >= 3'd4 |->
-    pooled_rows[f_node - 3'd1] >= {f_job[5:0], 1'b0} + 7'd2);
+    !(read_grant && f_phase) || pool_read_ok);
 
   fifo_bounds_a: assert property (@(posedge clk) disable iff (!rst_n)
     !(fifo_push && fifo_count == 4'(FIFO_DEPTH) && !fifo_pop) && !(fifo_pop && fifo_count == '0));
   fusion_one_output_a: assert property (@(posedge clk) disable iff (!rst_n)
     !(fusion_out_valid[0] && fusion_out_valid[1]));
   fin_pop_valid_a: assert property (@(posedge clk) disable iff (!rst_n)
-    in_pop |-> in_valid);
+    !in_pop || in_valid);
   fifo_one_reader_a: assert property (@(posedge clk) disable iff (!rst_n)
     !(e_pop && direct_write));
 
