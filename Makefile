@@ -35,9 +35,8 @@ route: $(ROUTE_DEF)
 place-timing: $(BUILD)/reports/3_place.timing
 
 check-floorplan: $(PLACE_DEF)
-	openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl \
-	  -def $(PLACE_DEF) -setup flow/setup.tcl > $(BUILD)/check_floorplan.log 2>&1; \
-	  status=$$?; cat $(BUILD)/check_floorplan.log | grep -E '^(PASS|FAIL|ERROR)'; exit $$status
+	CHECK_DEF=$(PLACE_DEF) BUILD=$(BUILD) THREADS=$(THREADS) openroad -exit -no_init scripts/check_floorplan.tcl \
+	  > $(BUILD)/check_floorplan.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|ERROR)' $(BUILD)/check_floorplan.log; exit $$status
 
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)

@@ -128,16 +128,18 @@ if {!$test_clocks} {
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 }
 
-if {$mode eq "flow"} {
-  # Scan pins in the layout flow
-  set scan_inputs [get_ports {scan_en scan_in*}]
+# Scan pins outside test
+# The chip leaves them idle outside test, and they get the feature-out budget so
+# that every port is timed. The layout flow also leaves scan_en free.
+if {!$test_clocks} {
+  set scan_inputs [get_ports scan_in*]
+  if {$mode eq "flow"} {
+    lappend scan_inputs {*}[get_ports scan_en]
+  }
   set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-  set_input_delay {*}$core_outside -max 0.0 $scan_inputs
+  set_input_delay {*}$core_outside -max 3.5 $scan_inputs
   set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
-  set_output_delay {*}$core_outside -max 0.0 [get_ports scan_out*]
-} elseif {!$test_clocks} {
-  # The scan outputs carry functional flops but are strobed only in shift mode.
-  set_false_path -to [get_ports scan_out*]
+  set_output_delay {*}$core_outside -max 3.5 [get_ports scan_out*]
 }
 
 if {$test_clocks} {
@@ -145,7 +147,7 @@ if {$test_clocks} {
   # In shift and capture the tester drives and strobes every pin at the scan timing,
   # and the register port runs on clk_core through the clock mux.
   set test_outside [at_mean_arrival clk_core]
-  set test_inputs [get_ports {fin_* wgt_* fout_tready reg_req reg_wr reg_addr* reg_wdata* scan_en scan_in* rst_core_n rst_reg_n}]
+  set test_inputs [get_ports -filter "direction == input" {fin_* wgt_* fout_* reg_* scan_en scan_in* rst_core_n rst_reg_n}]
   set_input_delay {*}$test_outside -min 0.0 $test_inputs
   set_input_delay {*}$test_outside -max 20.0 $test_inputs
   set_output_delay {*}$test_outside -min 0.0 $data_outputs

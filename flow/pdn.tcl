@@ -12,7 +12,7 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 44.0 -pitch 100.0 -offset 20.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 10.0 -pitch 1000.0 \
-  -offset [expr {$center_offset - 25.0}] -number_of_straps 1 -starts_with POWER
+  -offset [expr {$center_offset - 15.0}] -number_of_straps 1 -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -14,8 +14,8 @@ set rc_rules $platform_dir/IHP_rcx_patterns.rules
 
 # Floorplan figures, derived in doc/floorplan.rst
 # The outline is provisional until RTL freeze.
-set die_width 3000.0
-set die_height 2308.0
+set die_width 3016.0
+set die_height 2320.0
 set core_margin 10.0
 set keepout_size 250.0
 set utilization_target 0.62
@@ -49,10 +49,16 @@ foreach master $sram_masters {
 }
 
 # Layouts
-read_lef $cell_dir/lef/sg13g2_tech.lef
-read_lef $cell_dir/lef/sg13g2_stdcell.lef
+# The flow platform's LEF views are the ones that sign-off reads back, so every
+# DEF is written against them. The two-port SRAM has its view in the kit only.
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
 foreach master $sram_masters {
-  read_lef $sram_dir/lef/$master.lef
+  if {[file exists $platform_dir/lef/$master.lef]} {
+    read_lef $platform_dir/lef/$master.lef
+  } else {
+    read_lef $sram_dir/lef/$master.lef
+  }
 }
 
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp}

@@ -25,6 +25,82 @@ sdc = ["flow/bifpn_neck.sdc"]
 name = "mbist"
 sdc = ["flow/bifpn_neck.sdc"]
 
+# Ports that the specification's limits leave open: the memory test outputs and the idle
+# scan pins outside test, every pin at the scan timing in shift and capture, and the
+# drivers of clocks, resets and mode pins
+[[timing.port]]
+name = "mbist_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fin_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "wgt_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fout_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func", "mbist"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
 # SRAMs from the kit
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -37,8 +113,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # Supply taps: five on each TopMetal2 strap of the horizontal centre line, 0.5 mm apart
 [power.sources]
-VDD = [["TopMetal2", 500.0, 1129.0], ["TopMetal2", 1000.0, 1129.0], ["TopMetal2", 1500.0, 1129.0], ["TopMetal2", 2000.0, 1129.0], ["TopMetal2", 2500.0, 1129.0]]
-VSS = [["TopMetal2", 500.0, 1159.0], ["TopMetal2", 1000.0, 1159.0], ["TopMetal2", 1500.0, 1159.0], ["TopMetal2", 2000.0, 1159.0], ["TopMetal2", 2500.0, 1159.0]]
+VDD = [["TopMetal2", 508.0, 1145.0], ["TopMetal2", 1008.0, 1145.0], ["TopMetal2", 1508.0, 1145.0], ["TopMetal2", 2008.0, 1145.0], ["TopMetal2", 2508.0, 1145.0]]
+VSS = [["TopMetal2", 508.0, 1175.0], ["TopMetal2", 1008.0, 1175.0], ["TopMetal2", 1508.0, 1175.0], ["TopMetal2", 2008.0, 1175.0], ["TopMetal2", 2508.0, 1175.0]]
 
 # Scan is stitched after placement
 [[inserted]]

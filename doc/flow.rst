@@ -1,0 +1,105 @@
+Implementation flow of bifpn_neck
+=================================
+
+``make`` takes the RTL in ``rtl/`` through synthesis, floorplan, placement and
+clock tree synthesis, one stage at a time. Each stage starts from the DEF that
+the stage before it wrote, so a change to one script reruns that stage and the
+ones after it. All results go to ``build/flow`` (a link to
+``/var/cache/bifpn_build``), and nothing there is committed. The tools behind
+each stage are named in ``tools/README.rst``.
+
+Targets
+-------
+
+=======================  ====================================  ==========================================
+target                   writes                                what it does
+=======================  ====================================  ==========================================
+``synth``                ``build/flow/synth/bifpn_neck.v``     synthesis at the slow corner, flat netlist;
+                                                               ``units.rpt`` counts cells by unit
+``floorplan``            ``build/flow/2_floorplan.def``        outline, macros, keep-out, pins, scan flops,
+                                                               power grid
+``place``                ``build/flow/3_place.def``            placement, scan stitching, repair
+``place-timing``         ``build/flow/reports/3_place.timing`` setup (slow) and hold (fast) in func and mbist
+``check-floorplan``      ``build/flow/check_floorplan.log``    floorplan and scan check of the placed design
+``early``                ``build/signoff/bifpn_neck.early``    ``signoff run --early`` on the placed DEF
+``cts``                  ``build/flow/4_cts.def``              register tree, SRAM clock branch, repair
+``route``                ``build/flow/5_route.def``            not written yet
+``clean``                                                      removes ``build/flow``
+=======================  ====================================  ==========================================
+
+``check-floorplan`` and ``early`` exit with 1 when a check fails. Any target
+can be run from a clean checkout, and builds what it needs.
+
+Variables
+---------
+
+=================  ===========================  ============================================
+variable           default                      use
+=================  ===========================  ============================================
+``BUILD``          ``build/flow``               build folder
+``THREADS``        4                            threads of every tool
+``RTL_FILES``      ``rtl/bifpn_pkg.sv`` first,  sources of synthesis
+                   then ``rtl/*.sv``
+``SYNTH_NETLIST``  ``$(BUILD)/synth/...``       netlist that the floorplan reads
+``REPORT_MODES``   ``func mbist``               modes of ``place-timing``
+=================  ===========================  ============================================
+
+Run times
+---------
+
+Measured on this machine with 4 threads on the full design (137,331 cells after
+synthesis, commit ``c3c82a1``):
+
+==============  ===========
+stage           wall time
+==============  ===========
+synth           21 s
+floorplan       5 s
+place           2 min 30 s
+place-timing    1 min per mode
+early           about 4 min
+==============  ===========
+
+The clock tree step has so far only run on a reduced scratch netlist (about
+100,000 cells), where it took about 3 minutes. Routing has not been run.
+
+Design description
+------------------
+
+The flow's part of ``design.json`` is:
+
+.. code-block:: json
+
+   "platform": "ihp-sg13g2",
+   "flow": {"config": "Makefile", "sdc": ["flow/bifpn_neck.sdc"]}
+
+``signoff/bifpn_neck.toml`` names the synthesized netlist, the final DEF
+(``build/flow/6_final.def``) and the GDS (``build/flow/bifpn_neck.gds``), the
+four modes on the one constraints file, the three kit SRAMs, the supply taps,
+the inserted scan and the crossings of the register port.
+
+Stages
+------
+
+Synthesis reads the slow Liberty of the cells and the SRAMs and the kit's LEF
+views, so that wire loads come from the layers. Registers keep their names and
+polarity for the sign-off checks, the clock gates of the RTL stay, and scan
+flops, delay cells and latches are kept out so that the scan swap later finds
+plain flops only.
+
+The floorplan is derived in ``doc/floorplan.rst``. The scan swap runs right
+after the pins are placed and before the grid. Every flop becomes the scan flop
+of the same size with its enable on ``scan_en``.
+
+Placement is timing driven. After the first global placement the scan flops
+are stitched into eight chains in placement order: eight slabs of equal flop
+count from south to north, each walked in columns 100 um wide, up and down in
+turn. A flop whose output feeds only the data input of another flop of the
+same clock stays next to it, so a synchronizer's two stages follow each other
+and no chain ends on a first stage. The register port flops lead chain 0,
+behind a lockup latch (``sg13g2_dllrq_1``) on their own clock. Each chain ends
+in a buffer that drives its ``scan_out`` pin. An incremental placement, design
+repair (which buffers ``scan_en`` and the resets) and setup repair follow.
+
+Until the clock tree is built, timing takes the SRAM clock pins as 1.2 ns early
+(``doc/clocking.rst``).
