@@ -40,9 +40,9 @@ Why two fusion units
 
 With one unit the fusion side is exactly as fast as the emit side, so every
 fusion-only job (row 0 of each node, 5,760 cycles in all) and every extra
-step of segment 0 stops the array, and the cycle model gives 233,487 cycles
+step of segment 0 stops the array, and the cycle model gives 233,482 cycles
 a layer. A second unit lets the fusion side run ahead and halves the
-fusion-only time, which gives 228,987 (see the results below).
+fusion-only time, which gives 228,979 (see the results below).
 
 Row jobs
 --------
@@ -75,7 +75,15 @@ fused job ``q``. Only the first (even) finer row of a pool row needs the slot
 check, because the odd row accumulates into the same slot.
 
 Rows are counted per node (rows written by the array, jobs fused by the
-fusion side), so every condition is a compare of two counters.
+fusion side), so every condition is a compare of two counters. P7_out takes
+no ``fin_`` row: its ``x0`` is P7_in, read from the store like ``x1``, and its
+``x1`` is the P7 pool row.
+
+Because the fusion side opens jobs strictly in key order and the slot counts
+are derived from that order, a writer always finds its slot free once its
+read conditions hold. The slot condition never stops a job with the committed
+offsets (the cycle model records no wait on it), and it stays to turn a
+changed order with too few slots into a stall instead of a lost row.
 
 Emit steps and the seam
 -----------------------
@@ -85,21 +93,27 @@ Each emit step is a period of 4 cycles. Window slot ``j mod 2`` holds row
 The two slots of a node are in different macros, so the top and middle reads
 of a column go in the same cycle.
 
-=====  ====================================================  =============================
-cycle  window access                                         push into ``dw_conv``
-=====  ====================================================  =============================
-p0     first step of a group, segment ``k`` > 0: read        emit of the previous column
+=====  ====================================================  ==================================
+cycle  window access decided                                 push into ``dw_conv``
+=====  ====================================================  ==================================
+p0     first step of a group, segment ``k`` > 0: read
        column ``16k-1``
-p1     first step of a group: read column ``16k`` (``k`` >
+p1     first step of a group: read column ``16k`` (``k`` >   emit of the previous step's column
        0) or column 0 (``k`` = 0)
-p2     read column ``c`` (``c`` < ``W``), or write fused     first halo column, or the zero
-       column ``W-1`` (``c`` = ``W``)                        column (``k`` = 0)
-p3     write fused column ``c-2`` over row ``j-2``           second halo column, or column 0
-=====  ====================================================  =============================
+p2     read column ``c`` (``c`` < ``W``), or write fused
+       column ``W-1`` (``c`` = ``W``)
+p3     write fused column ``c-2`` over row ``j-2``           first step of a group: first halo
+                                                             column, or the zero column
+=====  ====================================================  ==================================
 
-The emit push of column ``c`` takes the reads of p2 and goes in p0 of the next
-period, so emits are exactly 4 cycles apart and the two pushes without emit
-fall between them. Column ``W`` is the zero column of the right edge, and row
+Every request to a line-buffer macro leaves from a register, so the macro
+sees it in the cycle after the decision and the read data is there three
+cycles after the decision. The second halo column (or column 0) is pushed in
+p0 of the next step and the emit of column ``c`` in its p1, so emits are
+exactly 4 cycles apart and the two pushes without emit fall between them. A
+step waits in p0 until its fused words are in the FIFO, its group's taps are
+loaded and, for the first group of a block, ``blk_free`` is high; p1 to p3
+never wait. Column ``W`` is the zero column of the right edge, and row
 ``H`` (job ``H``) is a zero row with no fused word and no write-back.
 
 Because fused column ``c`` is written two steps late, the last two fused
@@ -166,8 +180,8 @@ users, so only two cases need arbitration:
 
 A pool row of an even finer row is written without a read. For an odd finer
 row the resampler reads the accumulated word when the even pixel of a pair
-arrives and writes the maximum three cycles later, so reads and writes of
-consecutive pairs interleave at one access a cycle.
+arrives and writes the maximum five cycles later, so reads fall in the cycles
+of even pixels and writes in those of odd pixels, one access a cycle.
 
 The array must release a block buffer early
 -------------------------------------------
@@ -184,8 +198,8 @@ block buffers must not cost cycles. The cycle model assumes that
   filling, so that its compute can start two cycles after the block is full.
 
 As committed, ``pw_array`` frees a buffer at the end of the last tile and
-fetches the first tile only after the block is full; the model then gives
-249,653 cycles.
+fetches the first tile only after the block is full. The model then gives
+249,645 cycles, and the layer bench below measures 253,030 with the RTL.
 
 Cycle model
 -----------
@@ -225,13 +239,13 @@ Results of ``python3 model/cycle_model.py``:
 =========================================  =========
 item                                       value
 =========================================  =========
-layer cycles                               228,987
+layer cycles                               228,979
 array-bound ideal (436 segments x 512)     223,232
 array idle, block not complete             2,790
-array idle, fusion-only jobs and lag       2,164
+array idle, fusion-only jobs and lag       2,162
 array idle, start                          352
 array idle, tap loads                      242
-array idle, rows not yet written           172
+array idle, rows not yet written           166
 array idle, other                          39
 fused FIFO peak                            8 of 8
 store slots used at once                   every store at its slot count
@@ -247,11 +261,11 @@ Other settings, same command with options:
 =============================================  ================
 setting                                        layer cycles
 =============================================  ================
-one fusion unit (``--fusion-units 1``)         233,487
-FIFO of 12 words (``--fifo 12``)               228,955
-array as committed (``--block-release 15``     249,653
+one fusion unit (``--fusion-units 1``)         233,482
+FIFO of 12 words (``--fifo 12``)               228,947
+array as committed (``--block-release 15``     249,645
 ``--array-start 18``)
-offsets first proposed (``--no-fit``)          232,659
+offsets first proposed (``--no-fit``)          232,682
 =============================================  ================
 
 The offsets were chosen by ``--search``, a coordinate descent that keeps only
@@ -264,13 +278,137 @@ Every check was seen to fail once on a broken setting:
 =====================================  ==============================================================
 setting                                result
 =====================================  ==============================================================
-``--no-arbiter``                       ``VIOLATION cycle 19039: lb3 gets 2 accesses``
-``--no-slot-check --slots td1=2``      ``VIOLATION cycle 16945: td1 row 2 overwrites live row 0 in slot 0``
+``--no-arbiter``                       ``VIOLATION cycle 19035: lb3 gets 2 accesses``
+``--no-slot-check --slots td1=2``      ``VIOLATION cycle 16940: td1 row 2 overwrites live row 0 in slot 0``
 ``--no-read-check``                    ``VIOLATION cycle 623: td0 row 0 read from slot 0 that holds row None``
 ``--slots td1=2`` (one slot fewer)     ``VIOLATION cycle 400000: layer did not finish (deadlock or too slow)``
-``--fusion-units 1``                   ``FAIL layer cycles 233487 over the limit 230000``
+``--fusion-units 1``                   ``FAIL layer cycles 233482 over the limit 230000``
 =====================================  ==============================================================
 
 Not modelled: ``fin_`` gaps and ``fout_`` back-pressure, the parameter port
 taken by the array's bias reads (a few words a segment), and the P7_in rows
 arriving faster than one beat a cycle.
+
+RTL
+---
+
+``row_sched`` holds the job order, both sequencers, the FIFO, the seam, the
+parameter port, ``dw_conv``, the two ``fusion_swish`` units and the eight
+macro wrappers (``g_lb_big_sram[0..1].u_lb_big_sram`` and
+``g_lb_sram[0..5].u_lb_sram``). ``resampler`` holds the store side: the
+addresses of every store, the pooling pipeline, the P7_in writes and the
+grant of the fusion reads against the array's accesses to ``u_lb_sram[2..5]``.
+
+The job order is found in three registered compare rounds over the eight next
+keys. After an open the candidate and its conditions are recomputed for four
+cycles, which costs nothing because a job takes far longer. Job constants
+(width, segments, window place) and the column flags of a step are taken into
+registers, so the longest path found by a generic two-input synthesis of
+``row_sched`` and ``resampler`` (with ``fusion_swish`` and ``dw_conv`` replaced
+by registers) is 27 gates, from the candidate node through its conditions.
+That synthesis gives 4,482 flops and 15,235 cells for the two modules; the
+seam (1,024), the FIFO (520) and the macro request registers (about 600) are
+the largest groups. Neither figure is from the project's synthesis flow.
+
+Ports of ``row_sched``:
+
+=========================  =====  ===================================================
+port                       dir    function
+=========================  =====  ===================================================
+``clk``, ``rst_n``         in     ``clk_core`` and the synchronized core reset
+``start``                  in     pulse: clear all state and start the layer
+``sched_done``             out    level: all jobs done, FIFO, pipelines and stores idle
+``exp_valid``              out    a ``fin_`` row is expected
+``exp_node[2:0]``          out    its node code (7 for P7_in)
+``exp_row[5:0]``           out    its row
+``in_valid``               in     head beat of ``fin_rx``, tag matching
+``in_data[63:0]``          in
+``in_pop``                 out    head beat taken
+``prm_en[1:0]``            out    parameter SRAM ``m`` accessed (bias reads included)
+``prm_addr[1:0][8:0]``     out
+``prm_rdata[1:0][63:0]``   in     two cycles after ``prm_en``
+``bias_en``                in     array's bias read, served the same cycle
+``bias_addr[9:0]``         in     bit 9 selects parameter SRAM 1
+``bias_rdata[63:0]``       out    two cycles after ``bias_en``
+``blk_free``               in     array: a block started now has a buffer
+``dw_valid``               out    depthwise output to the array, as in the microarchitecture page
+``dw_data[15:0]``          out
+``dw_pixel[3:0]``          out
+``dw_channel[3:0]``        out
+``dw_block_last``          out
+``seg_node[2:0]``          out    valid with every beat
+``seg_row[5:0]``           out
+``seg_index[1:0]``         out
+``seg_pixels[4:0]``        out
+``seg_row_last``           out
+``out_valid``              in     array result word, taken the same cycle
+``out_data[63:0]``         in
+``out_node[2:0]``          in
+``out_row[5:0]``           in
+``out_pixel[5:0]``         in
+``out_og[2:0]``            in
+``bist_en``, ``bist_men``  in     to all eight wrappers
+``bist_we``                in
+``bist_addr[9:0]``         in
+``bist_data``              in
+``bist_cmp``               in
+``bist_err``               out    OR of the eight wrappers' ``bist_err``
+=========================  =====  ===================================================
+
+The parameter SRAMs have no write enable on this side; the top drives ``we``
+from ``wgt_load`` while no layer runs. ``sched_done`` is low from reset to the
+end of the first layer.
+
+Assertions
+~~~~~~~~~~
+
+``row_sched`` and ``resampler`` assert that no window macro is given to the
+emit side and the row-0 writer in one cycle, that the array side never needs
+a store macro twice and a fusion read or P7_in write is never granted with
+it, that a top-down row or pool row starts only in a slot whose old row has
+been read by all its jobs, that every fusion read finds its top-down row
+written and its pool row complete, that the FIFO neither overflows nor
+underflows and has one reader a cycle, that the two fusion units never
+deliver together, and that a ``fin_`` beat is popped only when offered.
+
+Layer bench
+~~~~~~~~~~~
+
+``tests/unit/row_sched`` runs whole layers of ``tests/cases`` through
+``row_sched`` and the committed ``pw_array`` and compares every result word
+(see its README). Results of ``make -C tests/unit/row_sched``, and of the
+other two cases with seed 5:
+
+===================================  ============  ==========  =============
+run                                  result words  mismatches  layer cycles
+===================================  ============  ==========  =============
+layer_a, seeds 1 and 2               43,648        0           253,030
+layer_a, ``fin_`` empty 30%          43,648        0           253,752
+layer_b, layer_edge                  43,648 each   0           253,030
+===================================  ============  ==========  =============
+
+The bench was seen to fail on broken copies of the RTL, built in a scratch
+folder:
+
+===============================================  ==================================================
+change                                           result
+===============================================  ==================================================
+seam restores the older column twice             data mismatch at word 527 (P3_out row 1)
+flush writes column ``W-2``                      data mismatch at word 777
+pool keeps the pair maximum without the read     data mismatch at word 2560 (P4_out row 0)
+fusion reads granted against the array           data mismatch at word 2560
+jobs opened without the read conditions          ``td_read_complete_a`` fails
+P5_td store with 2 slots in ``row_sched``        layer stops after 2,048 words (stall), FAILED
+jobs opened without the slot condition           passes (see below)
+row-0 writer not kept off the emit side          passes (see below)
+===============================================  ==================================================
+
+Two changes pass, and both are guards that never act with the committed
+offsets. The slot condition is implied by opening in key order (above). The
+row-0 writer's arbitration is never needed because every row-0 job follows a
+job whose write-back bank or macro differs from the row-0 window. Both would
+matter after a change of ``KEY_OFFSET``, and no test covers that case.
+
+Not checked here: ``fout_`` back-pressure (the bench ties ``out_room`` high),
+the BIST pass-through, a ``start`` in mid-layer, and the timing of the
+committed array's bias reads against tap loads beyond what the layers show.

@@ -23,8 +23,8 @@ TAP_LOAD = 12
 ARRAY_START = 2
 BLOCK_RELEASE = 0
 RESULT_LATENCY = 8
-TD_WRITE_DELAY = 1
-POOL_WRITE_DELAY = 3
+TD_WRITE_DELAY = 0
+POOL_WRITE_DELAY = 5
 
 MACRO_WORDS = {"lb0": 512, "lb1": 512, "lb2": 512, "lb3": 512,
                "lb4": 512, "lb5": 512, "big0": 1024, "big1": 1024}
@@ -520,6 +520,9 @@ class Model:
                 return
             if j >= 1 and len(self.e_queue) >= JOB_QUEUE:
                 self.f_reason = "job queue"
+                return
+            if j == 0 and (any(d for _, d in self.fifo) or any(d for _, d in self.inflight)):
+                self.f_reason = "window write"
                 return
             self.f_index += 1
             if j >= 1:
