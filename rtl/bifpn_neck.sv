@@ -158,14 +158,15 @@ module bifpn_neck (
     .mbist_fail (mbist_fail)
   );
 
-  assign busy_functional = busy & ~mbist_active;
-
   assign bist_err = (|bist_err_macro[9:0]) | bist_err_sched | bist_err_array;
   assign bist_err_macro[23:10] = '0;
 
   // Feature input
   // A START written during the memory test must not open the feature port.
   logic        busy_functional;
+
+  assign busy_functional = busy & ~mbist_active;
+
   logic        in_valid;
   logic [63:0] in_data;
   logic        in_pop;
