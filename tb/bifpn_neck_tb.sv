@@ -945,7 +945,7 @@ module bifpn_neck_tb;
 
   task automatic test_stalls();
     watchdog_cycles = 1200000;
-    load_case(case_or("layer_a"));
+    load_case(case_or("layer_edge"));
     configure_layer(30);
     fout_ready_percent = 75;
     fout_burst_permille = 2;
@@ -1169,6 +1169,8 @@ module bifpn_neck_tb;
     realtime     reset_time;
     int          node;
     int          leftovers;
+    int          late_beats;
+    int          next_beat;
 
     watchdog_cycles = 700000;
     load_case(case_or("layer_a"));
@@ -1267,15 +1269,22 @@ module bifpn_neck_tb;
     configure_layer(0);
     run_short_layer(short_beats);
     @(negedge clk_core);
+    next_beat = fin_count - fin_queue.size();
     leftovers = 1 + random_below(4);
     trim_input(leftovers);
     #(random_below(7000) * 0.001);
     pulse_core_reset(RESET_NS);
     expect_reset_state("after a reset in mid-layer", 32'h0);
+
+    // The DMA may also deliver more old beats after the next START
     configure_layer(0);
-    run_short_layer(short_beats);
+    start_layer(short_beats, 1'b1);
+    late_beats = 1 + random_below(3);
+    push_case_input(next_beat + leftovers, next_beat + leftovers + late_beats - 1);
+    push_case_input(0, fin_count - 1);
+    wait_outputs(short_beats);
     check_reg(ADDR_STATUS, WGT_VALID_ALL | 32'(1), 32'hFFFF_FFFF, "layer after leftover beats");
-    note($sformatf("%0d leftover beats dropped", leftovers));
+    note($sformatf("%0d leftover beats held across the reset and %0d sent after START", leftovers, late_beats));
   endtask
 
   task automatic test_reset_reg();
