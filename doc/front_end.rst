@@ -398,6 +398,8 @@ flush writes column ``W-2``                      data mismatch at word 777
 pool keeps the pair maximum without the read     data mismatch at word 2560 (P4_out row 0)
 fusion reads granted against the array           data mismatch at word 2560
 jobs opened without the read conditions          ``td_read_complete_a`` fails
+equal keys of P3_out and P4_out in the other      ``fin_`` beat 3008 has node 3 row 3, row_sched
+order                                             expects node 4 row 0
 P5_td store with 2 slots in ``row_sched``        layer stops after 2,048 words (stall), FAILED
 jobs opened without the slot condition           passes (see below)
 row-0 writer not kept off the emit side          passes (see below)

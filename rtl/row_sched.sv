@@ -136,9 +136,7 @@ module row_sched
     return (finer_node == 3'd3) ? 3'd2 : 3'd1;
   endfunction
 
-  // ------------------------------------------------------------------
   // Job order
-  // ------------------------------------------------------------------
   logic signed [10:0] node_key [8];
   logic [6:0]         next_job [8];
   logic [7:0]         node_finished;
@@ -232,9 +230,7 @@ module row_sched
     end
   end
 
-  // ------------------------------------------------------------------
   // Progress and job conditions
-  // ------------------------------------------------------------------
   logic [2:0] td_row_done;
   logic [3:0] pool_row_done;
   logic [6:0] td_rows [3];
@@ -336,9 +332,7 @@ module row_sched
     end
   end
 
-  // ------------------------------------------------------------------
   // Fusion side
-  // ------------------------------------------------------------------
   typedef enum logic [2:0] {
     F_IDLE,
     F_P7IN,
@@ -593,9 +587,7 @@ module row_sched
     );
   end
 
-  // ------------------------------------------------------------------
   // Fused FIFO and the row-0 writer
-  // ------------------------------------------------------------------
   logic [64:0] fifo_entry [FIFO_DEPTH];
   logic [2:0]  fifo_write;
   logic [2:0]  fifo_read;
@@ -704,9 +696,7 @@ module row_sched
     end
   end
 
-  // ------------------------------------------------------------------
   // Job queue to the emit side
-  // ------------------------------------------------------------------
   logic [13:0] queue_entry [2];
   logic        queue_write;
   logic        queue_read;
@@ -748,9 +738,7 @@ module row_sched
     end
   end
 
-  // ------------------------------------------------------------------
   // Emit side
-  // ------------------------------------------------------------------
   logic       e_active;
   logic [2:0] e_node;
   logic [6:0] e_job;
@@ -1038,9 +1026,7 @@ module row_sched
     end
   end
 
-  // ------------------------------------------------------------------
   // Depthwise weights and the parameter port
-  // ------------------------------------------------------------------
   logic       tap_target_valid;
   logic [2:0] tap_node;
   logic [2:0] tap_group;
@@ -1220,9 +1206,7 @@ module row_sched
     end
   end
 
-  // ------------------------------------------------------------------
   // Depthwise unit and its output to the array
-  // ------------------------------------------------------------------
   logic              dw_out_valid;
   logic [15:0]       dw_out_data;
   logic [1:0]        dw_out_pair;
@@ -1277,9 +1261,7 @@ module row_sched
     end
   end
 
-  // ------------------------------------------------------------------
   // Store side
-  // ------------------------------------------------------------------
   logic [3:0]       store_en;
   logic [3:0]       store_we;
   logic [3:0][8:0]  store_addr;
@@ -1318,9 +1300,7 @@ module row_sched
     .idle          (store_idle)
   );
 
-  // ------------------------------------------------------------------
   // Window macro requests and the eight line-buffer macros
-  // ------------------------------------------------------------------
   logic [1:0]       big_en;
   logic [1:0]       big_we;
   logic [1:0][9:0]  big_addr;
@@ -1436,17 +1416,13 @@ module row_sched
 
   assign bist_err = |macro_bist_err;
 
-  // ------------------------------------------------------------------
   // End of the layer
-  // ------------------------------------------------------------------
   assign sched_done = f_state == F_DONE && !e_active && queue_empty && fifo_count == '0
                       && !fire_valid[1] && !fire_valid[2] && !fire_valid[3] && !direct_busy
                       && !pre_push && !emit_stage && !emit_push && emits_pending == '0 && !dw_out_valid
                       && store_idle && !out_valid;
 
-  // ------------------------------------------------------------------
   // Checks
-  // ------------------------------------------------------------------
   // A window macro serves the emit side or a row-0 write, never both.
   window_single_access_a: assert property (@(posedge clk) disable iff (!rst_n)
     !(direct_write && (direct_big ? e_use_big[0] : e_use_small[0])));

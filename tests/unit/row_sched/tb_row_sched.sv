@@ -91,7 +91,7 @@ module tb_row_sched;
     if (in_pop) begin
       fin_index <= fin_index + 1;
     end
-    if (exp_valid && !fin_gap && fin_index < int'(counts[1]) && !in_valid && fin_index > 0) begin
+    if (exp_valid && !fin_gap && fin_index < int'(counts[1]) && !in_valid) begin
       $error("fin beat %0d has node %0d row %0d, row_sched expects node %0d row %0d", fin_index,
              fin_beat[fin_index][72:70], fin_beat[fin_index][69:64], exp_node, exp_row);
       $finish;
