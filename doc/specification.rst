@@ -162,12 +162,16 @@ Front end
 
 ``row_sched`` issues row jobs, generates the line-buffer addresses, fetches the
 fusion inputs through ``resampler`` (``x0`` from ``fin_rx``, ``x1`` and ``x2``
-from the stores), and runs the window reads, write-backs and seam. Each
-step, ``fusion_swish`` turns three input words into one fused word (8
-channels) and ``dw_conv`` takes the three column words of rows ``j-2``,
-``j-1`` and ``j`` and emits output pixel ``c-1`` two channels a cycle. The
-depthwise weights of a channel group (9 words) are read once per segment and
-group into a register.
+from the stores), and runs the window reads, write-backs and seam. Two
+``fusion_swish`` units take steps in turn, each turning three input words into
+one fused word (8 channels), so the fusion side can run ahead of the
+depthwise side by up to eight fused words. This lead absorbs the fusion-only
+jobs (row 0 of each node) and the extra fused column of segment 0, which
+would otherwise stop the array. ``dw_conv`` takes the three column words of
+rows ``j-2``, ``j-1`` and ``j`` and emits output pixel ``c-1`` two channels a
+cycle. The depthwise weights of a channel group (9 words) are read once per
+segment and group into a register. ``doc/front_end.rst`` has the details and
+the cycle model's figures.
 
 Pointwise array and partial sums
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
