@@ -18,7 +18,7 @@ ROUTE_DEF = $(BUILD)/5_route.def
 REPORT_MODES ?= func mbist
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
-.PHONY: all synth floorplan place cts route check-floorplan place-timing early clean
+.PHONY: all synth floorplan place cts route check-floorplan place-timing cts-timing early clean
 
 all: place
 
@@ -33,6 +33,8 @@ cts: $(CTS_DEF)
 route: $(ROUTE_DEF)
 
 place-timing: $(BUILD)/reports/3_place.timing
+
+cts-timing: $(BUILD)/reports/4_cts.timing
 
 check-floorplan: $(PLACE_DEF)
 	CHECK_DEF=$(PLACE_DEF) BUILD=$(BUILD) THREADS=$(THREADS) openroad -exit -no_init scripts/check_floorplan.tcl \

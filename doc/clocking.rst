@@ -120,8 +120,9 @@ branch itself:
    a tree is built on that net alone.
 4. The lead is measured at the slow corner as the mean register arrival (the
    same measure as the port budgets) less the mean arrival at the SRAM pins.
-   Delay cells (``sg13g2_dlygate4sd1_1``) go between the port and the register
-   tree, one at a time, until the lead reaches 1.15 ns. The clock mux input
+   Buffers (``sg13g2_buf_8``) go between the port and the register tree, one at
+   a time, until the lead reaches 1.15 ns. A delay cell in that place drives
+   all the roots of the tree and added 0.74 ns in one step, which is too coarse. The clock mux input
    moves behind them too, so the register port domain keeps its place against
    the core tree in test mode. The step stops with an error if the lead ends
    outside 1.15 to 1.5 ns.

@@ -130,16 +130,19 @@ if {!$test_clocks} {
 
 # Scan pins outside test
 # The chip leaves them idle outside test, and they get the feature-out budget so
-# that every port is timed. The layout flow also leaves scan_en free.
+# that every port is timed.
 if {!$test_clocks} {
-  set scan_inputs [get_ports scan_in*]
-  if {$mode eq "flow"} {
-    lappend scan_inputs {*}[get_ports scan_en]
-  }
-  set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-  set_input_delay {*}$core_outside -max 3.5 $scan_inputs
+  set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
+  set_input_delay {*}$core_outside -max 3.5 [get_ports scan_in*]
   set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
   set_output_delay {*}$core_outside -max 3.5 [get_ports scan_out*]
+}
+
+# The layout flow leaves scan_en free. It holds still through a whole shift or capture
+# sequence, so its tree only has to settle within one core cycle.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+  set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]
 }
 
 if {$test_clocks} {

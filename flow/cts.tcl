@@ -83,14 +83,16 @@ proc macro_lead {} {
   expr {[mean_clock_arrival clk_core slow] - [macro_latency]}
 }
 
-# Delay cells ahead of the register tree until the SRAM branch leads by the planned time.
+# Buffers ahead of the register tree until the SRAM branch leads by the planned time.
+# A delay cell that drives the roots of the tree added 0.74 ns in one step, so
+# strong buffers are used for finer steps.
 # Every load of the clock port but the SRAM tap moves behind the chain, the clock mux
 # too, so that the register port domain keeps its place in test mode.
 set lead [macro_lead]
-puts [format "cts: SRAM branch leads by %.3f ns before delay cells" $lead]
+puts [format "cts: SRAM branch leads by %.3f ns before delay buffers" $lead]
 set delay_count 0
 while {$lead < $macro_clock_lead - 0.05 && $delay_count < 12} {
-  set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd1_1] clk_core_delay_$delay_count]
+  set delay [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clk_core_delay_$delay_count]
   $delay setLocation [expr {$root_x + ($delay_count + 1) * round(10 * $dbu)}] $root_y
   $delay setPlacementStatus PLACED
   set late_net [odb::dbNet_create $block clk_core_delayed_$delay_count]
@@ -107,7 +109,7 @@ while {$lead < $macro_clock_lead - 0.05 && $delay_count < 12} {
   detailed_placement
   estimate_parasitics -placement
   set lead [macro_lead]
-  puts [format "cts: SRAM branch leads by %.3f ns with %d delay cells" $lead $delay_count]
+  puts [format "cts: SRAM branch leads by %.3f ns with %d delay buffers" $lead $delay_count]
 }
 if {$lead < $macro_clock_lead - 0.05 || $lead > $macro_clock_lead + 0.3} {
   error [format "cts: SRAM branch leads by %.3f ns, planned %.2f ns" $lead $macro_clock_lead]

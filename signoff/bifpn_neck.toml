@@ -3,9 +3,13 @@ include = "signoff/bifpn_neck.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout that is judged; a working run can name an earlier stage with -D layout=3_place
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/flow/synth/bifpn_neck.v"
-def = "build/flow/6_final.def"
+def = "build/flow/$layout.def"
 gds = "build/flow/bifpn_neck.gds"
 
 # Modes, all from one constraints file that reads SIGNOFF_MODE
@@ -136,7 +140,14 @@ from = ["u_reg_bank.xfer_wr", "u_reg_bank.xfer_addr", "u_reg_bank.xfer_wdata", "
 modes = ["func", "mbist"]
 reason = "held from before the request until the acknowledge, and read only behind the synchronized request or acknowledge"
 
-# Resets and static inputs
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_reg_bank.core_hold"]
+modes = ["func", "mbist"]
+reason = "the core reset clears the hold counter at once, and the counter counts down only after the synchronized release in u_reg_bank.u_sync_core_reset, so its own release needs no synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
@@ -148,8 +159,3 @@ scheme = "other"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift", "capture"]
 reason = "in test mode the reset synchronizers are bypassed and the tester drives both resets at the scan timing"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["mbist_en"]
-reason = "strapped for a whole memory test run and taken in through a two-flop synchronizer"
