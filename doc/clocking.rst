@@ -49,7 +49,7 @@ SRAM clock branch
 
 All SRAM clock pins (``A_CLK``, ``A_BIST_CLK``, ``B_CLK`` and ``B_BIST_CLK``,
 60 pins on 24 macros) sit on one ungated branch, ``clk_core_macro``, that
-arrives about 1.2 ns before the register clock at the slow corner. The branch is
+arrives about 1.3 ns before the register clock at the slow corner. The branch is
 needed for the read data. Every SRAM read is captured by the wrapper's
 ``rdata`` register in the next cycle, and at the slow corner the clock-to-output
 of the macros takes most of a period.
@@ -75,8 +75,12 @@ period later at the register clock, has this slack at the slow corner::
         = lead - 0.51 ns
 
 With the tables' worst clock-to-output (7.58 ns) it is ``lead - 0.75 ns``. So
-the branch must lead by at least 0.75 ns, and 1.2 ns leaves 0.45 ns for wire
-and the spread of the register tree. With the same lead the read paths of the
+the branch must lead by at least 0.75 ns, and 1.2 ns would leave 0.45 ns for
+wire and the spread of the register tree. In the first full clock tree
+(``runs/04-clock-tree-buffers.rst``) a lead of 1.17 ns, measured between the
+means of the two trees, still left the 1024x64 read paths 0.04 ns short, since
+the macros of the third column sit far from the mean of both trees. The plan
+is therefore 1.3 ns. With the same lead the read paths of the
 512x64 and two-port macros have about 1.6 ns and 2.8 ns of slack.
 
 The lead also covers the hold time of the macros' data and mask inputs, which
@@ -94,12 +98,12 @@ A_ADDR, B_ADDR          0.85 ns at sharp edges,       0.34 ns at sharp edges,
 ======================  ============================  ============================
 
 At the slow corner the hold slack is ``lead + t_cq,reg - hold - 0.05``, about
-``1.2 + 0.30 - 1.05 - 0.05 = 0.40`` ns. At the fast corner the lead shrinks with
-the tree to roughly 0.55 ns, and ``0.55 + 0.12 - 0.41 - 0.05`` leaves about
-0.2 ns. The flow repairs hold with a margin of 0.1 ns on top.
+``1.3 + 0.30 - 1.05 - 0.05 = 0.50`` ns. At the fast corner the lead shrinks with
+the tree to roughly 0.6 ns, and ``0.6 + 0.12 - 0.41 - 0.05`` leaves about
+0.25 ns. The flow repairs hold with a margin of 0.1 ns on top.
 
 On the write side the lead costs setup time. A register-to-macro path has
-``7.692 - 1.2 - 0.85 - 0.23 - t_cq`` (about 5 ns) for its logic and wire, with
+``7.692 - 1.3 - 0.85 - 0.23 - t_cq`` (about 5 ns) for its logic and wire, with
 the worst setup of the enables (0.85 ns) counted.
 
 The kit's Liberty has no arcs from ``A_BIST_CLK``. Because ``A_BIST_CLK`` and
@@ -121,11 +125,11 @@ branch itself:
 4. The lead is measured at the slow corner as the mean register arrival (the
    same measure as the port budgets) less the mean arrival at the SRAM pins.
    Buffers (``sg13g2_buf_8``) go between the port and the register tree, one at
-   a time, until the lead reaches 1.15 ns. A delay cell in that place drives
+   a time, until the lead reaches 1.25 ns. A delay cell in that place drives
    all the roots of the tree and added 0.74 ns in one step, which is too coarse. The clock mux input
    moves behind them too, so the register port domain keeps its place against
    the core tree in test mode. The step stops with an error if the lead ends
-   outside 1.15 to 1.5 ns.
+   outside 1.25 to 1.6 ns.
 
 Until the tree exists, placement times the SRAM clock pins with a latency of
--1.2 ns, so that the read paths are placed for the branch that they will get.
+-1.3 ns, so that the read paths are placed for the branch that they will get.

@@ -20,6 +20,7 @@ target                   writes                                what it does
                                                                power grid
 ``place``                ``build/flow/3_place.def``            placement, scan stitching, repair
 ``place-timing``         ``build/flow/reports/3_place.timing`` setup (slow) and hold (fast) in func and mbist
+``cts-timing``           ``build/flow/reports/4_cts.timing``   the same after the clock tree
 ``check-floorplan``      ``build/flow/check_floorplan.log``    floorplan and scan check of the placed design
 ``early``                ``build/signoff/bifpn_neck.early``    ``signoff run --early`` on the placed DEF
 ``cts``                  ``build/flow/4_cts.def``              register tree, SRAM clock branch, repair
@@ -47,21 +48,23 @@ variable           default                      use
 Run times
 ---------
 
-Measured on this machine with 4 threads on the full design (137,331 cells after
-synthesis, commit ``c3c82a1``):
+Measured on this machine with 4 threads on the full design (about 137,000
+cells after synthesis, commits ``c3c82a1`` and ``df2b0ca``):
 
-==============  ===========
-stage           wall time
-==============  ===========
-synth           21 s
-floorplan       5 s
-place           2 min 30 s
-place-timing    1 min per mode
-early           about 4 min
-==============  ===========
+===============================  ======================================
+stage                            wall time
+===============================  ======================================
+synth                            21 s
+floorplan                        5 s
+place                            2 min 30 s
+cts                              8 to 9 min, 7 of them in timing repair
+place-timing, cts-timing         about 1 min per mode
+check-floorplan                  30 s
+early                            about 4 min
+===============================  ======================================
 
-The clock tree step has so far only run on a reduced scratch netlist (about
-100,000 cells), where it took about 3 minutes. Routing has not been run.
+Rebuilding every stage from synthesis with ``make cts-timing`` took
+12 min 25 s. Routing has not been run.
 
 Design description
 ------------------
@@ -101,5 +104,5 @@ behind a lockup latch (``sg13g2_dllrq_1``) on their own clock. Each chain ends
 in a buffer that drives its ``scan_out`` pin. An incremental placement, design
 repair (which buffers ``scan_en`` and the resets) and setup repair follow.
 
-Until the clock tree is built, timing takes the SRAM clock pins as 1.2 ns early
+Until the clock tree is built, timing takes the SRAM clock pins as 1.3 ns early
 (``doc/clocking.rst``).

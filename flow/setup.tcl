@@ -75,7 +75,7 @@ proc connect_supplies {} {
 
 # Until the clock tree is built, the SRAM clock pins are timed as if they already
 # sat on their own branch, which arrives macro_clock_lead ns ahead of the registers.
-set macro_clock_lead 1.2
+set macro_clock_lead 1.3
 proc lead_macro_clocks {} {
   set pins {}
   foreach master $::sram_masters {

@@ -2,3 +2,7 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_gcells,drc,cell_
 01,c3c82a1,synthesis,-1.555,-528.9,,,,2.136,137331,01-first-synthesis.rst
 02,c3c82a1,placement,0.061,0.0,0.050,30134,,2.608,,02-first-placement.rst
 03,c3c82a1,clock tree,-0.724,-15.9,0.078,,,,,03-first-clock-tree.rst
+04,df2b0ca,synthesis,-1.865,-673.8,,,,2.138,137916,04-clock-tree-buffers.rst
+04,df2b0ca,placement,-0.934,-19.0,0.049,,,2.582,,04-clock-tree-buffers.rst
+04,df2b0ca,clock tree,-0.042,-0.2,0.086,,,,,04-clock-tree-buffers.rst
+05,df2b0ca,clock tree,0.050,0.0,0.080,,,,,04-clock-tree-buffers.rst
