@@ -18,7 +18,9 @@ ROUTE_DEF = $(BUILD)/5_route.def
 REPORT_MODES ?= func mbist
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
-.PHONY: all synth floorplan place cts route check-floorplan place-timing cts-timing early clean
+SIGNOFF_OUT = build/signoff
+
+.PHONY: ci model-check ci-function ci-layout all synth floorplan place cts route check-floorplan place-timing cts-timing early clean
 
 all: place
 
@@ -42,6 +44,25 @@ check-floorplan: $(PLACE_DEF)
 
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
+
+# Continuous integration: the README's test command
+ci: model-check ci-function ci-layout
+
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/cycle_model.py
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function
+
+# The floorplan check's own exit status is replaced by the gate, which accepts
+# only misses listed in signoff/pending and fails on a report that did not finish.
+ci-layout: $(PLACE_DEF) place-timing
+	-$(MAKE) check-floorplan
+	$(PYTHON) scripts/ci_gate.py checks $(BUILD)/check_floorplan.log floorplan
+	$(PYTHON) scripts/ci_gate.py timing $(BUILD)/reports/3_place.timing
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_OUT)/ci-early
+	$(MAKE) eqcheck
 
 clean:
 	rm -rf $(BUILD)
