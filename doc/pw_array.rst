@@ -7,25 +7,29 @@ runs the eight weight tiles of that group against it, accumulates the lane sums
 of the four input groups in ``psum_buf`` and requantizes the last group's sums
 in ``requant``. The lanes are eight ``pw_dot_product`` instances of 16
 multipliers each. The unit runs a fixed 16-cycle rhythm per tile, so a segment
-takes 512 cycles whatever its width, and nothing is ever stalled once a tile
-has been launched.
+takes 512 cycles whatever its width. A tile waits only before its last weight
+read, and nothing is stalled after that.
 
 Tile schedule
 -------------
 
-A tile is launched when the block it reads is complete, the weight port is
-free (the previous tile's 16 reads are done) and, for the last input group of
-nodes 3 to 7, ``out_room`` is high. Tiles of one block run over ``og`` 0 to 7,
-and the blocks alternate between the two buffers in arrival order. Taking the
-launch cycle as ``L``:
+A tile is launched when the first beat of the block it reads is in the input
+register and the weight port is free (the previous tile's 16 reads are done).
+Its last weight read waits until the block is complete (the last beat may be in
+the input register in that cycle) and, for the last input group of nodes 3 to
+7, until ``out_room`` is high. So the first tile of a block is fetched while
+the block fills and starts right after its last beat. Tiles of one block run
+over ``og`` 0 to 7, and the blocks alternate between the two buffers in arrival
+order. Taking the launch cycle as ``L`` and a last read without wait:
 
 ==============  ================================================================
 cycle           step
 ==============  ================================================================
-``L``           launch decision (from registers and ``out_room``)
-``L+1``         ``out_issue`` for a last-group tile; first weight read
+``L``           launch decision (from registers)
 ``L+1..L+16``   weight reads ``k`` = 0 to 15, word ``(ig*8+og)*16+k``
 ``L+3..L+17``   words 0 to 14 land in the next tile
+``L+16``        last read, once the block is complete and, if needed, ``out_room``
+``L+17``        ``out_issue`` for a last-group tile
 ``L+18``        word 15 and the next tile load the current tile; pixel 0 selected;
                 bias word 0 requested (last group only)
 ``L+19``        bias word 1 requested (last group only)
@@ -39,10 +43,11 @@ cycle           step
 ``+7``          ``out_valid`` (last group only)
 ==============  ================================================================
 
-The next launch can follow in ``L+16``, so back-to-back tiles keep the weight
-port busy every cycle, including across segments and nodes. Pixels at or above
-``seg_pixels`` still take their cycle but make no partial-sum access and no
-output.
+A wait before the last read shifts all later steps. The next launch can
+follow in the cycle of the last read, so back-to-back tiles keep the weight
+port busy every cycle, including from one block to the next and across
+segments and nodes. Pixels at or above ``seg_pixels`` still take their cycle
+but make no partial-sum access and no output.
 
 Latencies
 ~~~~~~~~~
@@ -50,10 +55,10 @@ Latencies
 =====================================================  ==========
 from                                                   cycles
 =====================================================  ==========
-``out_issue`` to the tile's first result word          24
+``out_issue`` to the tile's first result word          8
 first to last result word of a tile                    ``seg_pixels - 1``
-last beat of a block to its first launch decision      2
-last beat of the last block of a segment to its first  27
+last beat of a block to its first pixel select         3
+last beat of the last block of a segment to its first  10
 result word, with the array free
 =====================================================  ==========
 
@@ -65,9 +70,16 @@ Block buffers and ``blk_free``
 Each beat is registered and then written into one 16-bit cell of the buffer
 being filled. ``blk_free`` is high when the buffer that the next block will use
 is free, so the front end may start a block in any cycle where it is high,
-including the cycle after the last beat of the previous block. A buffer is
-freed once the pixel select of its ``og`` 7 tile has read pixel 15. An
-assertion checks that no beat lands in a full buffer.
+including the cycle after the last beat of the previous block. It is a register
+loaded from the next state, so it costs no cycle. A buffer is freed when its
+``og`` 7 tile starts, and ``blk_free`` rises in the next cycle. The tile then
+selects pixel ``p`` in cycle ``p`` of its run, while a block started at once
+writes pixel ``p`` from cycle ``4p+2`` on (``4p+12`` behind ``row_sched``), so
+no cell is overwritten before it is read. Assertions check that no beat lands
+in a full buffer, that no beat is written into a buffer at a pixel its running
+tile has not yet selected, and that no tile starts on an incomplete block.
+Segment fields are taken from every beat, one cycle ahead of the input
+register, so the first tile can be fetched before the block is complete.
 
 Partial sums
 ------------
@@ -109,8 +121,8 @@ are selected by the word's node.
 Output flow control
 -------------------
 
-Every last-group tile pulses ``out_issue`` with ``out_issue_words`` equal to
-``seg_pixels``, because ``fout_tx`` ends one pending word for every result
+Every last-group tile pulses ``out_issue`` after its last weight read with
+``out_issue_words`` equal to ``seg_pixels``, because ``fout_tx`` ends one pending word for every result
 word of any node. Only tiles of nodes 3 to 7 wait for ``out_room``. A tile of
 nodes 0 to 2 never enters the FIFO, so issuing it only makes ``out_room``
 more cautious for a while.
@@ -186,10 +198,38 @@ cell and macro models of the PDK as they lie.
 
 ``tb_pw_array`` draws random weights, biases and inputs, computes every result
 word in the bench and compares data and tags of every ``out_valid`` word. It
-runs back-to-back rows of 8 and 4 pixels of different nodes (and checks that the
-weight reads have no gap), full-scale sums (all inputs -128 against weights of
--128, ``p`` = 2^20), random rows of all nodes with front-end gaps and a slow
-output side, and 3,000 cycles with the output FIFO not drained.
+runs back-to-back rows of 16, 8 and 4 pixels of different nodes with a front
+end that starts each block in the first cycle ``blk_free`` allows, and checks
+that the weight reads have no gap once the first block is in and that some
+beats land in a buffer whose last tile is still running. It goes on with
+full-scale sums (all inputs -128 against weights of -128, ``p`` = 2^20),
+random rows of all nodes with front-end gaps and a slow output side, and 3,000
+cycles with the output FIFO not drained. It checks ``out_issue`` to the first
+result word on every tile.
+
+On the array of commit 3491c3e the back-to-back rows leave 661 idle cycles
+between weight reads, so that check fails there. A scratch copy of the bench
+that sends the pixels of a block in reverse order trips the overwrite
+assertion.
 
 ``tb_psum_buf`` runs 20,000 random requests on six words, mostly back to back,
 then one segment in the array's order, and tests the memory-test compare.
+
+Layer cycles
+~~~~~~~~~~~~
+
+``make -C tests/unit/row_sched`` with ``CASE`` set to each of ``layer_a``,
+``layer_b`` and ``layer_edge`` printed these ``row_sched_layer_cycles``, the
+same for the three cases. The budget is 230,000.
+
+===============================================  ===========  ===============
+array                                            seeds 1, 2   ``fin_`` gaps
+===============================================  ===========  ===============
+commit 3491c3e (release at the end of ``og`` 7)  253,030      253,752
+early release and fetch                          229,188      229,889
+===============================================  ===========  ===============
+
+The cycle model gives 228,979 for the same hand-over. The trial synthesis
+above was not repeated for this change. The weight read enable now passes
+through a few gates (block complete and ``out_room``) instead of coming
+straight from a register.

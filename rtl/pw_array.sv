@@ -112,38 +112,62 @@ module pw_array
   logic             filling;
   logic [1:0]       full;
   logic [1:0]       release_block;
+  logic             block_end;
+  logic             fill_sel_next;
+  logic             filling_next;
+  logic [1:0]       full_next;
+  logic             tag_sel;
+  logic [1:0]       tag_ig;
   block_tag_t       block_tag [2];
 
+  assign block_end = in_valid && in_last;
+  assign fill_sel_next = fill_sel ^ block_end;
+  assign filling_next = in_valid ? !in_last : filling;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (block_end && fill_sel == 1'(b)) begin
+        full_next[b] = 1'b1;
+      end else if (release_block[b]) begin
+        full_next[b] = 1'b0;
+      end else begin
+        full_next[b] = full[b];
+      end
+    end
+  end
+
+  // A block may start in any cycle where the buffer after the one being
+  // filled is free. The flag is computed from the next state, so it is
+  // registered without a cycle of delay.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_sel <= 1'b0;
       fill_ig <= 2'd0;
       filling <= 1'b0;
       full <= 2'b00;
+      blk_free <= 1'b1;
     end else begin
-      if (in_valid) begin
-        filling <= !in_last;
-      end
-      if (in_valid && in_last) begin
-        fill_sel <= !fill_sel;
+      fill_sel <= fill_sel_next;
+      filling <= filling_next;
+      full <= full_next;
+      if (block_end) begin
         fill_ig <= fill_ig + 2'd1;
       end
-      for (int b = 0; b < 2; b++) begin
-        if (in_valid && in_last && fill_sel == 1'(b)) begin
-          full[b] <= 1'b1;
-        end else if (release_block[b]) begin
-          full[b] <= 1'b0;
-        end
-      end
+      blk_free <= (filling_next || dw_valid) ? !full_next[!fill_sel_next] : !full_next[fill_sel_next];
     end
   end
 
-  // The segment fields are taken from the last beat itself, one cycle ahead
-  // of the data register, while fill_sel still names this block's buffer.
+  // The segment fields are valid on every beat and are taken one cycle ahead
+  // of the data register, so that the first weight tile can be fetched while
+  // the block fills. When the data register holds the last beat of the
+  // previous block, the beat belongs to the other buffer and the next group.
+  assign tag_sel = fill_sel_next;
+  assign tag_ig = fill_ig + 2'(block_end);
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (dw_valid && dw_block_last && fill_sel == 1'(b)) begin
-        block_tag[b].ig <= fill_ig;
+      if (dw_valid && tag_sel == 1'(b)) begin
+        block_tag[b].ig <= tag_ig;
         block_tag[b].node <= seg_node;
         block_tag[b].row <= seg_row;
         block_tag[b].index <= seg_index;
@@ -152,9 +176,6 @@ module pw_array
       end
     end
   end
-
-  // A block may start in any cycle where the buffer after the one being filled is free.
-  assign blk_free = (filling || in_valid) ? !full[!fill_sel] : !full[fill_sel];
 
   // Block buffers
   logic [7:0][15:0] block_word [2][16];
@@ -185,11 +206,18 @@ module pw_array
   end
 
   // Tile launch
+  // A tile may be launched once its block has begun to arrive. Its last
+  // weight read waits until the block is complete and, for an output tile,
+  // until there is room, so the pixels are never read before they are written.
   logic       launch_sel;
   logic [2:0] launch_og;
   logic       half;
   block_tag_t launch_block;
+  logic [1:0] block_open;
   logic       needs_room;
+  logic       block_ready;
+  logic       fetch_last;
+  logic       fetch_hold;
   logic       fetch_free;
   logic       launch;
   tile_t      launch_tile;
@@ -198,12 +226,19 @@ module pw_array
   logic [3:0] fetch_count;
   tile_t      fetch_tile;
 
+  for (genvar b = 0; b < 2; b++) begin : g_open
+    assign block_open[b] = full[b] || (fill_sel == b && (filling || in_valid));
+  end
+
   assign launch_block = block_tag[launch_sel];
-  assign needs_room = launch_block.ig == 2'd3 && launch_block.node >= 3'(NODE_P3_OUT);
-  assign fetch_free = !fetch_valid || fetch_count == 4'd15;
+  assign needs_room = fetch_tile.block.ig == 2'd3 && fetch_tile.block.node >= 3'(NODE_P3_OUT);
+  assign block_ready = full[fetch_tile.buffer] || (block_end && fill_sel == fetch_tile.buffer);
   // Every output tile is issued, so that fout_tx can count its words in, but
   // only tiles of nodes 3 to 7 wait for room.
-  assign launch = fetch_free && full[launch_sel] && (!needs_room || out_room);
+  assign fetch_last = fetch_valid && fetch_count == 4'd15;
+  assign fetch_hold = fetch_last && !(block_ready && (!needs_room || out_room));
+  assign fetch_free = !fetch_valid || (fetch_last && !fetch_hold);
+  assign launch = fetch_free && block_open[launch_sel];
 
   always_comb begin
     launch_tile.buffer = launch_sel;
@@ -221,7 +256,7 @@ module pw_array
       fetch_count <= 4'd0;
       out_issue <= 1'b0;
     end else begin
-      out_issue <= launch && launch_block.ig == 2'd3;
+      out_issue <= fetch_last && !fetch_hold && fetch_tile.block.ig == 2'd3;
       if (launch) begin
         launch_og <= launch_og + 3'd1;
         half <= launch_tile.half;
@@ -230,7 +265,7 @@ module pw_array
         end
         fetch_valid <= 1'b1;
         fetch_count <= 4'd0;
-      end else if (fetch_valid) begin
+      end else if (fetch_valid && !fetch_hold) begin
         fetch_count <= fetch_count + 4'd1;
         if (fetch_count == 4'd15) begin
           fetch_valid <= 1'b0;
@@ -242,12 +277,14 @@ module pw_array
   always_ff @(posedge clk) begin
     if (launch) begin
       fetch_tile <= launch_tile;
-      out_issue_words <= launch_block.pixels;
+    end
+    if (fetch_last) begin
+      out_issue_words <= fetch_tile.block.pixels;
     end
   end
 
   // Weight reads
-  assign pw_en = fetch_valid;
+  assign pw_en = fetch_valid && !fetch_hold;
   assign pw_node = fetch_tile.block.node;
   assign pw_addr = {fetch_tile.block.ig, fetch_tile.og, fetch_count};
 
@@ -261,7 +298,7 @@ module pw_array
       word_valid_1 <= 1'b0;
       word_valid_2 <= 1'b0;
     end else begin
-      word_valid_1 <= fetch_valid;
+      word_valid_1 <= pw_en;
       word_valid_2 <= word_valid_1;
     end
   end
@@ -285,7 +322,7 @@ module pw_array
       compute_valid <= 1'b0;
       compute_count <= 4'd0;
     end else begin
-      wait_valid <= fetch_valid && fetch_count == 4'd15;
+      wait_valid <= fetch_last && !fetch_hold;
       if (wait_valid) begin
         compute_valid <= 1'b1;
         compute_count <= 4'd0;
@@ -299,7 +336,7 @@ module pw_array
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_valid && fetch_count == 4'd15) begin
+    if (fetch_last) begin
       wait_tile <= fetch_tile;
     end
     if (wait_valid) begin
@@ -309,9 +346,11 @@ module pw_array
 
   assign tile_load = compute_valid && compute_count == 4'd0;
 
+  // A buffer is released when its last tile starts. The next block's beat for
+  // pixel p lands at the earliest two cycles later plus four per pixel, after
+  // that tile has selected pixel p.
   for (genvar b = 0; b < 2; b++) begin : g_release
-    assign release_block[b] = compute_valid && compute_count == 4'd15 && compute_tile.og == 3'd7
-                              && compute_tile.buffer == b;
+    assign release_block[b] = tile_load && compute_tile.og == 3'd7 && compute_tile.buffer == b;
   end
 
   // Weight tiles
@@ -561,8 +600,17 @@ module pw_array
                                !(sum_valid && token[4].pixel == 4'd0) || $past(bias_valid_2 && bias_high_2))
     else $error("pw_array: output tile without its bias");
 
+  block_reread : assert property (@(posedge clk) disable iff (!rst_n)
+                                  !(in_valid && compute_valid && compute_tile.buffer == fill_sel
+                                    && in_pixel > compute_count))
+    else $error("pw_array: block buffer entry overwritten before its tile read it");
+
+  block_incomplete : assert property (@(posedge clk) disable iff (!rst_n)
+                                      !tile_load || full[compute_tile.buffer])
+    else $error("pw_array: tile started on an incomplete block");
+
   issue_without_room : assert property (@(posedge clk) disable iff (!rst_n)
-                                        !(out_issue && fetch_tile.block.node >= 3'(NODE_P3_OUT)) || $past(out_room))
+                                        !(out_issue && wait_tile.block.node >= 3'(NODE_P3_OUT)) || $past(out_room))
     else $error("pw_array: output tile issued without room");
 
   sum_tag : assert property (@(posedge clk) disable iff (!rst_n)

@@ -256,12 +256,15 @@ module tb_pw_array;
   endtask
 
   // Front end: one block per input group, channel group, then pixel, then pair
+  // A block starts in the first cycle where blk_free is high, which may be the
+  // cycle after the last beat of the previous block.
   int gap_percent = 0;
 
   task automatic send_segment(const ref segment_t segment);
     for (int ig = 0; ig < 4; ig++) begin
-      @(negedge clk);
       while (!blk_free) begin
+        dw_valid <= 1'b0;
+        dw_block_last <= 1'b0;
         @(negedge clk);
       end
       for (int group = 0; group < 2; group++) begin
@@ -286,9 +289,9 @@ module tb_pw_array;
           end
         end
       end
-      dw_valid <= 1'b0;
-      dw_block_last <= 1'b0;
     end
+    dw_valid <= 1'b0;
+    dw_block_last <= 1'b0;
   endtask
 
   function automatic int node_width(int node);
@@ -343,24 +346,42 @@ module tb_pw_array;
   end
 
   // Weight-read gaps, for the back-to-back check
-  // Only gaps between two reads count, not the time before the first or after the last.
+  // Only gaps between two reads count, not the time before the first or after
+  // the last. The first tile is fetched while its block fills and waits for
+  // the block's last beat, so reads count from the first block's end on.
   bit      watch_gaps = 1'b0;
+  bit      first_block_sent = 1'b0;
   longint  cycle = 0;
   longint  last_read_cycle = -1;
+  longint  pw_read_cycles = 0;
   longint  pw_idle_cycles = 0;
 
   always @(negedge clk) begin
     cycle++;
-    if (watch_gaps && pw_en) begin
+    if (watch_gaps && dw_valid && dw_block_last) begin
+      first_block_sent = 1'b1;
+    end
+    if (watch_gaps && first_block_sent && pw_en) begin
       if (last_read_cycle >= 0) begin
         pw_idle_cycles += cycle - last_read_cycle - 1;
       end
       last_read_cycle = cycle;
+      pw_read_cycles++;
+    end
+  end
+
+  // Beats written into a buffer while its last tile still reads it. These
+  // show that the bench uses the early release of a buffer.
+  int early_beats = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && dut.in_valid && dut.compute_valid && dut.compute_tile.buffer == dut.fill_sel) begin
+      early_beats++;
     end
   end
 
   // Issue to first word of the tile, a fixed latency
-  localparam int ISSUE_LATENCY = 24;
+  localparam int ISSUE_LATENCY = 8;
 
   longint issue_cycles [$];
 
@@ -422,9 +443,13 @@ module tb_pw_array;
       errors++;
     end
 
-    // Back to back: short rows of different nodes at full rate must keep the weight reads busy
-    $display("phase 1: back-to-back segments of 8 and 4 pixels");
+    // Back to back: rows of different nodes at full rate must keep the weight reads busy,
+    // including 16-pixel segments, whose blocks take as long to send as to compute.
+    $display("phase 1: back-to-back segments of 16, 8 and 4 pixels");
     watch_gaps = 1'b1;
+    send_row(3, 20, 0);
+    send_row(4, 9, 0);
+    send_row(3, 21, 0);
     send_row(0, 0, 0);
     send_row(6, 5, 0);
     send_row(7, 1, 0);
@@ -433,9 +458,18 @@ module tb_pw_array;
     send_row(6, 2, 0);
     wait_idle();
     watch_gaps = 1'b0;
-    $display("weight reads from %0d cycles of segments, %0d idle", 6*32*16, pw_idle_cycles);
+    $display("%0d weight reads, %0d idle cycles between them, %0d beats into a buffer still being read",
+             pw_read_cycles, pw_idle_cycles, early_beats);
     if (pw_idle_cycles != 0) begin
       $display("ERROR: weight reads paused %0d cycles between back-to-back segments", pw_idle_cycles);
+      errors++;
+    end
+    if (pw_read_cycles != (4 + 2 + 4 + 6) * 32 * 16 - 15) begin
+      $display("ERROR: %0d weight reads counted", pw_read_cycles);
+      errors++;
+    end
+    if (early_beats == 0) begin
+      $display("ERROR: no block was sent while the previous block in its buffer was still read");
       errors++;
     end
 
