@@ -232,11 +232,29 @@ module pw_array
 
   assign launch_block = block_tag[launch_sel];
   assign needs_room = fetch_tile.block.ig == 2'd3 && fetch_tile.block.node >= 3'(NODE_P3_OUT);
+
+  // Output tiles of the pooled nodes (3 to 6) are issued only in even cycles.
+  // The resampler reads a pool word with the even pixel of each pair and
+  // writes it back five cycles later, so it needs its pairs on one cycle
+  // parity; a pause of an odd number of cycles between two tiles would put a
+  // write onto the next tile's read.
+  logic       needs_phase;
+  logic       output_phase;
+
+  assign needs_phase = needs_room && fetch_tile.block.node <= 3'd6;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_phase <= 1'b0;
+    end else begin
+      output_phase <= !output_phase;
+    end
+  end
   assign block_ready = full[fetch_tile.buffer] || (block_end && fill_sel == fetch_tile.buffer);
   // Every output tile is issued, so that fout_tx can count its words in, but
   // only tiles of nodes 3 to 7 wait for room.
   assign fetch_last = fetch_valid && fetch_count == 4'd15;
-  assign fetch_hold = fetch_last && !(block_ready && (!needs_room || out_room));
+  assign fetch_hold = fetch_last && !(block_ready && (!needs_room || out_room) && (!needs_phase || !output_phase));
   assign fetch_free = !fetch_valid || (fetch_last && !fetch_hold);
   assign launch = fetch_free && block_open[launch_sel];
 
