@@ -55,7 +55,7 @@ Latencies
 =====================================================  ==========
 from                                                   cycles
 =====================================================  ==========
-``out_issue`` to the tile's first result word          8
+``out_issue`` to the tile's first result word          9
 first to last result word of a tile                    ``seg_pixels - 1``
 last beat of a block to its first pixel select         3
 last beat of the last block of a segment to its first  10
@@ -113,7 +113,11 @@ Requantization
 
 ``requant`` works on eight lanes and gives ``q = sat8(((p + bias) * scale +
 rnd(sh)) >>> sh)`` with the sum ``p`` in 24 bits, ``p + bias`` in 25 and the
-product plus rounding constant in 42. The two bias words of the output group
+product plus rounding constant in 42. It takes four stages: bias add, the
+two partial products of the low and high scale byte, their sum with the
+rounding constant, and shift with saturation. The multiply had its own stage
+split in two after the first placement showed it 0.93 ns short of the period
+(``runs/``, placement of commit ``df2b0ca``). The two bias words of the output group
 are read in the first two cycles of each last-group tile and the second lands
 in the cycle before the tile's first sum reaches ``requant``. Scale and shift
 are selected by the word's node.

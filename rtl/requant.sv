@@ -1,7 +1,8 @@
 // Requantizer of the pointwise array, eight lanes of one pixel a cycle. The
-// first stage adds the bias, the second multiplies by the node's scale and adds
-// the rounding constant, and the third shifts and saturates to INT8. A tag
-// travels with each word.
+// first stage adds the bias, the second multiplies it by the low and the high
+// byte of the node's scale, the third adds the two products and the rounding
+// constant, and the fourth shifts and saturates to INT8. A tag travels with
+// each word.
 module requant #(
   parameter int unsigned LANES = 8,
   parameter int unsigned TAG_BITS = 19
@@ -28,6 +29,12 @@ module requant #(
   logic [4:0]             biased_shift;
   logic [TAG_BITS-1:0]    biased_tag;
 
+  logic                   product_valid;
+  logic signed [33:0]     product_low [LANES];
+  logic signed [33:0]     product_high [LANES];
+  logic [4:0]             product_shift;
+  logic [TAG_BITS-1:0]    product_tag;
+
   logic                   scaled_valid;
   logic signed [41:0]     scaled [LANES];
   logic [4:0]             scaled_shift;
@@ -36,11 +43,13 @@ module requant #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       biased_valid <= 1'b0;
+      product_valid <= 1'b0;
       scaled_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       biased_valid <= in_valid;
-      scaled_valid <= biased_valid;
+      product_valid <= biased_valid;
+      scaled_valid <= product_valid;
       out_valid <= scaled_valid;
     end
   end
@@ -55,17 +64,29 @@ module requant #(
     biased_tag <= in_tag;
   end
 
-  // Scale and rounding constant
+  // Scale, one byte a product
+  // The 25 x 16 multiply with its rounding add missed the period after
+  // placement, so the two partial products get a stage of their own.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      product_low[lane] <= biased[lane] * $signed({1'b0, biased_scale[7:0]});
+      product_high[lane] <= biased[lane] * $signed({1'b0, biased_scale[15:8]});
+    end
+    product_shift <= biased_shift;
+    product_tag <= biased_tag;
+  end
+
+  // Sum and rounding constant
   logic [30:0] rounding;
 
-  assign rounding = (biased_shift == 5'd0) ? 31'd0 : (31'd1 << (biased_shift - 5'd1));
+  assign rounding = (product_shift == 5'd0) ? 31'd0 : (31'd1 << (product_shift - 5'd1));
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      scaled[lane] <= biased[lane] * $signed({1'b0, biased_scale}) + $signed({11'd0, rounding});
+      scaled[lane] <= (42'(product_high[lane]) <<< 8) + 42'(product_low[lane]) + $signed({11'd0, rounding});
     end
-    scaled_shift <= biased_shift;
-    scaled_tag <= biased_tag;
+    scaled_shift <= product_shift;
+    scaled_tag <= product_tag;
   end
 
   // Shift and saturation
@@ -90,6 +111,6 @@ module requant #(
     out_tag <= scaled_tag;
   end
 
-  assign busy = biased_valid || scaled_valid || out_valid;
+  assign busy = biased_valid || product_valid || scaled_valid || out_valid;
 
 endmodule

@@ -381,7 +381,7 @@ module tb_pw_array;
   end
 
   // Issue to first word of the tile, a fixed latency
-  localparam int ISSUE_LATENCY = 8;
+  localparam int ISSUE_LATENCY = 9;
 
   longint issue_cycles [$];
 
