@@ -81,9 +81,20 @@ module fout_tx (
     end
   end
 
+  // The tag and last flag are reset so that no control output is unknown
+  // before the first beat; the data needs no reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fout_tlast <= 1'b0;
+      fout_tuser <= '0;
+    end else if (port_load) begin
+      {fout_tlast, fout_tuser} <= fifo_entry[read_pointer][82:64];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (port_load) begin
-      {fout_tlast, fout_tuser, fout_tdata} <= fifo_entry[read_pointer];
+      fout_tdata <= fifo_entry[read_pointer][63:0];
     end
   end
 

@@ -195,6 +195,10 @@ module tb_wgt_load;
     if (rst_n && err_wgt) begin
       seen_errors++;
     end
+    // The memory test overwrites every word
+    if (rst_n && mbist_active) begin
+      model_valid = '0;
+    end
   end
 
   // Ready rules
