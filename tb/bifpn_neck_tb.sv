@@ -41,8 +41,8 @@ module bifpn_neck_tb;
   // Ports
   logic        clk_core = 1'b0;
   logic        clk_reg = 1'b0;
-  logic        rst_core_n = 1'b0;
-  logic        rst_reg_n = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_reg_n = 1'b1;
   logic [63:0] fin_tdata = '0;
   logic        fin_tvalid = 1'b0;
   logic        fin_tready;
@@ -136,6 +136,7 @@ module bifpn_neck_tb;
   task automatic finish_bench();
     if (bench_done)
       return;
+    note($sformatf("%0d core cycles", cycle));
     if (error_count == 0) begin
       bench_done = 1'b1;
       $display("BENCH PASS");
@@ -577,6 +578,7 @@ module bifpn_neck_tb;
   bit      fout_short = 1'b0;
   longint  fout_accepted = 0;
   longint  layer_last_cycle = -1;
+  realtime layer_end_time = -1.0;
   realtime peak_from_time = -1.0;
   realtime peak_to_time = -1.0;
   realtime last_fout_time = 0.0;
@@ -610,12 +612,16 @@ module bifpn_neck_tb;
               peak_from_time = $realtime;
             if (expected[81:79] == 3 && expected[78:73] == 47 && expected[82])
               peak_to_time = $realtime;
+            if (fout_index == 0)
+              note($sformatf("first output beat %0d cycles after the first input beat", cycle - layer_first_cycle));
             fout_index++;
             layer_last_cycle = cycle;
             if (fout_index == fout_limit && fout_short)
               fout_mode = FOUT_IGNORE;
-            else if (fout_index == fout_limit)
+            else if (fout_index == fout_limit) begin
               layer_running = 1'b0;
+              layer_end_time = $realtime;
+            end
           end
         end
         FOUT_IGNORE: ;
@@ -644,6 +650,7 @@ module bifpn_neck_tb;
     fout_limit = beats;
     fout_short = short;
     fout_mode = FOUT_CHECK;
+    layer_end_time = -1.0;
     peak_from_time = -1.0;
     peak_to_time = -1.0;
   endtask
@@ -681,6 +688,8 @@ module bifpn_neck_tb;
   // Protocol monitors
   // A port must not show tready while the logic behind it is in reset, which
   // lasts up to two core edges after rst_core_n rises (the synchronizer).
+  // mbist_en is static and passes a two-stage synchronizer, so tready may
+  // take three edges to fall after it rises.
   bit  core_reset_seen = 1'b0;
   int  core_edges_out_of_reset = 0;
   int  mbist_edges = 0;
@@ -688,7 +697,7 @@ module bifpn_neck_tb;
   always @(negedge rst_core_n) begin
     core_reset_seen = 1'b1;
     #0.001;
-    if (fin_tready === 1'b1 || wgt_tready === 1'b1)
+    if (judge_reset && (fin_tready === 1'b1 || wgt_tready === 1'b1))
       report_error("tready high just after rst_core_n fell");
   end
 
@@ -700,7 +709,9 @@ module bifpn_neck_tb;
     core_reset_seen = 1'b0;
     mbist_edges = mbist_en ? ((mbist_edges < 1000) ? mbist_edges + 1 : mbist_edges) : 0;
 
-    if (core_edges_out_of_reset <= 2) begin
+    if (!judge_reset)
+      ;
+    else if (core_edges_out_of_reset <= 2) begin
       if (fin_tready !== 1'b0 || wgt_tready !== 1'b0)
         report_error($sformatf("tready %b/%b (fin/wgt) during core reset, edge %0d after release",
                                fin_tready, wgt_tready, core_edges_out_of_reset));
@@ -712,7 +723,7 @@ module bifpn_neck_tb;
                                fin_tready, wgt_tready, fout_tvalid));
       if (fout_tvalid === 1'b1 && $isunknown({fout_tlast, fout_tuser, fout_tdata}))
         report_error("unknown bits on a valid output beat");
-      if (mbist_edges > 2 && (fin_tready !== 1'b0 || wgt_tready !== 1'b0))
+      if (mbist_edges > 3 && (fin_tready !== 1'b0 || wgt_tready !== 1'b0))
         report_error("tready high during the memory test");
       if (layer_running && wgt_tready !== 1'b0)
         report_error("wgt_tready high while a layer runs");
@@ -750,7 +761,7 @@ module bifpn_neck_tb;
   always @(negedge rst_reg_n) begin
     reg_reset_seen = 1'b1;
     #0.001;
-    if (reg_ack !== 1'b0)
+    if (judge_reset && reg_ack !== 1'b0)
       report_error("reg_ack not low just after rst_reg_n fell");
   end
 
@@ -761,7 +772,7 @@ module bifpn_neck_tb;
     bit core_low_interval;
     core_low_interval = core_low_now || !rst_core_n;
     if (!rst_reg_n || reg_reset_seen) begin
-      if (!rst_reg_n && reg_ack !== 1'b0)
+      if (judge_reset && !rst_reg_n && reg_ack !== 1'b0)
         report_error("reg_ack high during register reset");
       reg_quiet_edges = 0;
       ack_given = 1'b0;
@@ -903,11 +914,24 @@ module bifpn_neck_tb;
     layers_expected = 0;
   endtask
 
+  // The resets fall before the first clock edge. From a random start the
+  // synchronized resets may already be low, so that the flops only reset at a
+  // clock edge, and the reset checks wait two edges of each clock.
+  bit judge_reset = 1'b0;
+
   task automatic power_up();
+    #0.503;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     note_core_reset();
-    #(RESET_NS + 13.003);
+    fork
+      repeat (2)
+        @(posedge clk_core);
+      repeat (2)
+        @(posedge clk_reg);
+    join
+    judge_reset = 1'b1;
+    #(RESET_NS + 13.003 - ($realtime - 0.503));
     rst_core_n = 1'b1;
     #7.0;
     rst_reg_n = 1'b1;
@@ -934,23 +958,113 @@ module bifpn_neck_tb;
     end
   endtask
 
+  // Refused requests in the tail of a layer, from the last input beat until
+  // the last output beat, without stalling fout_ so that the layer's cycle
+  // count is not changed. A weight block waits on wgt_ all the while.
+  task automatic tail_requests(output int memory);
+    int          node;
+    int          probes;
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          acked;
+    realtime     ack_time;
+    bit          must_refuse;
+
+    while (fin_queue.size() != 0)
+      @(negedge clk_core);
+    status_poll_enable = 1'b0;
+    note($sformatf("tail: %0d output beats after the last input beat", fout_limit - fout_index));
+    memory = random_below(10);
+    push_case_weights(block_start[memory], block_start[memory] + 512);
+
+    probes = 0;
+    while (layer_running) begin
+      node = random_below(8);
+      reg_transfer(1'b1, ADDR_SCALE + 8'(node), ~scale_mem[node], unused, acked, ack_time);
+      must_refuse = layer_end_time < 0.0 || ack_time < layer_end_time;
+      reg_read(ADDR_SCALE + 8'(node), value);
+      if (must_refuse && (value & SCALE_MASK) !== (scale_mem[node] & SCALE_MASK))
+        report_error($sformatf("SCALE %0d written in the tail of the layer: %h", node, value));
+      if (must_refuse) begin
+        probes++;
+        read_status(value);
+        if (!value[ERR_REFUSED])
+          report_error($sformatf("no ERR_REFUSED for a SCALE write in the tail: STATUS %h", value));
+        reg_write(ADDR_STATUS, 32'(1) << ERR_REFUSED);
+      end
+
+      // A START that lands after the layer would begin another, so it is
+      // only sent while enough output beats remain.
+      if (fout_limit - fout_index > 64) begin
+        reg_write(ADDR_CTRL, 32'h1);
+        read_status(value);
+        if (!value[ERR_REFUSED] || !value[BUSY])
+          report_error($sformatf("START in the tail not refused: STATUS %h", value));
+        reg_write(ADDR_STATUS, 32'(1) << ERR_REFUSED);
+      end
+    end
+    note($sformatf("tail: %0d SCALE writes refused", probes));
+    if (probes < 4)
+      report_error("tail too short for the refused-write probes");
+  endtask
+
   task automatic test_workload();
+    int          memory;
+    logic [31:0] value;
+
     watchdog_cycles = 700000;
     load_case(case_or("layer_a"));
     configure_layer(0);
     fout_ready_percent = 100;
-    run_full_layer(0, 1'b1);
+    start_layer(fout_count, 1'b0);
+    push_case_input(0, fin_count - 1);
+    status_poll_enable = 1'b1;
+    fork
+      poll_status();
+    join_none
+    tail_requests(memory);
+    finish_layer(~(WGT_VALID_ALL | (32'(1) << ERR_REFUSED)));
     print_layer_figures();
+
+    // The weight block that waited loads now, with the same words
+    wait_weights_sent();
+    check_reg(ADDR_STATUS, WGT_VALID_ALL, WGT_VALID_ALL, "weight block loaded after the layer");
+
+    // Second layer back to back, checked over its first beats
+    load_case("layer_b");
+    configure_layer(0);
+    run_short_layer(short_beats);
+    check_reg(ADDR_STATUS, WGT_VALID_ALL | 32'(1), 32'hFFFF_FFFF, "second layer");
   endtask
 
   task automatic test_stalls();
-    watchdog_cycles = 1200000;
+    int memory;
+    int beats;
+
+    watchdog_cycles = 300000;
     load_case(case_or("layer_edge"));
     configure_layer(30);
     fout_ready_percent = 75;
     fout_burst_permille = 2;
-    run_full_layer(25, 1'b1);
-    note($sformatf("layer under back-pressure: %0d cycles", layer_last_cycle - layer_first_cycle + 1));
+    fin_gap_percent = 25;
+    void'($value$plusargs("fout_ready=%d", fout_ready_percent));
+    void'($value$plusargs("fout_burst=%d", fout_burst_permille));
+    void'($value$plusargs("fin_gap=%d", fin_gap_percent));
+    beats = 3 * short_beats;
+    start_layer(beats, 1'b1);
+    push_case_input(0, fin_count - 1);
+
+    // Requests while the array is held by back-pressure
+    memory = random_below(10);
+    push_case_weights(block_start[memory], block_start[memory] + 512);
+    for (int probe = 1; probe <= 3; probe++) begin
+      wait_outputs(probe * beats / 4);
+      stalled_probe($sformatf("%0d of 3", probe));
+    end
+    wait_outputs(beats);
+    if (wgt_queue.size() != 513)
+      report_error("weight beats taken while BUSY");
+    check_reg(ADDR_STATUS, WGT_VALID_ALL | 32'(1), 32'hFFFF_FFFF, "status under back-pressure");
   endtask
 
   task automatic test_back_to_back();
@@ -1171,17 +1285,22 @@ module bifpn_neck_tb;
     int          leftovers;
     int          late_beats;
     int          next_beat;
+    int          first;
 
-    watchdog_cycles = 700000;
+    watchdog_cycles = 200000;
     load_case(case_or("layer_a"));
 
-    // Reset at the header, at beat 200 and at the last beat of a weight block
-    memory = random_below(10);
+    // Reset at the header, at beat 200 and at the last beat of a weight block,
+    // with the next block of the file behind it
+    first = 513 * random_below(wgt_count / 513 - 1);
+    memory = int'(wgt_mem[first][3:0]);
+    if (!wgt_mem[first][64] || !wgt_mem[first + 513][64])
+      report_error("case weight blocks are not 513 beats apart");
     for (int step = 0; step < 3; step++) begin
       position = (step == 0) ? 0 : (step == 1) ? 200 : 512;
       wgt_gap_percent = 10;
-      target = wgt_accepted + block_start[memory] + position;
-      push_case_weights(0, wgt_count - 1);
+      target = wgt_accepted + position;
+      push_case_weights(first, first + 1025);
       while (wgt_accepted < target)
         @(negedge clk_core);
       #(random_below(7000) * 0.001);
@@ -1540,8 +1659,8 @@ module bifpn_neck_tb;
     tag_error_layer(1'b1);
   endtask
 
-  // Refused requests in the tail of a layer, with fout_ stalled
-  task automatic tail_probe(input string phase);
+  // Refused requests with fout_ held low
+  task automatic stalled_probe(input string phase);
     int          node;
     logic [31:0] value;
     fout_hold = 1'b1;
@@ -1549,13 +1668,13 @@ module bifpn_neck_tb;
       @(posedge clk_core);
     node = random_below(8);
     reg_write(ADDR_SCALE + 8'(node), ~scale_mem[node]);
-    check_reg(ADDR_SCALE + 8'(node), scale_mem[node], SCALE_MASK, {"SCALE in the tail ", phase});
+    check_reg(ADDR_SCALE + 8'(node), scale_mem[node], SCALE_MASK, {"SCALE with fout_ held ", phase});
     check_reg(ADDR_STATUS, WGT_VALID_ALL | (32'(1) << ERR_REFUSED) | 32'(1), 32'hFFFF_FFFF,
-              {"SCALE write refused in the tail ", phase});
+              {"SCALE write refused with fout_ held ", phase});
     reg_write(ADDR_STATUS, 32'(1) << ERR_REFUSED);
     reg_write(ADDR_CTRL, 32'h1);
     check_reg(ADDR_STATUS, WGT_VALID_ALL | (32'(1) << ERR_REFUSED) | 32'(1), 32'hFFFF_FFFF,
-              {"START refused in the tail ", phase});
+              {"START refused with fout_ held ", phase});
     reg_write(ADDR_STATUS, 32'(1) << ERR_REFUSED);
     if (fout_index >= fout_limit)
       report_error({"layer ended during the probe ", phase});
@@ -1583,15 +1702,15 @@ module bifpn_neck_tb;
 
     memory = random_below(10);
     push_case_weights(block_start[memory], block_start[memory] + 512);
-    tail_probe("after the last input beat");
+    stalled_probe("after the last input beat");
     for (int probe = 1; probe <= 3; probe++) begin
       while (fout_index < first_index + (tail_beats * probe) / 4)
         @(negedge clk_core);
-      tail_probe($sformatf("at %0d of 4", probe));
+      stalled_probe($sformatf("at %0d of 4", probe));
     end
     while (fout_index < fout_count - 2)
       @(negedge clk_core);
-    tail_probe("before the last beat");
+    stalled_probe("before the last beat");
 
     finish_layer(~WGT_VALID_ALL);
     wait_weights_sent();
