@@ -10,8 +10,8 @@ module bifpn_neck_xcheck_tb;
 
   logic        clk_core = 1'b0;
   logic        clk_reg = 1'b0;
-  logic        rst_core_n = 1'b0;
-  logic        rst_reg_n = 1'b0;
+  logic        rst_core_n = 1'bx;
+  logic        rst_reg_n = 1'bx;
   logic        fin_tready;
   logic        wgt_tready;
   logic [63:0] fout_tdata;
@@ -84,7 +84,10 @@ module bifpn_neck_xcheck_tb;
   endtask
 
   initial begin
-    // Both resets held for their minimum length from the unknown start
+    // Both resets fall from unknown and are held for their minimum length
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
     #(RESET_NS);
     check_control("at the end of reset");
     rst_core_n = 1'b1;
