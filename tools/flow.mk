@@ -34,3 +34,4 @@ $(BUILD)/reports/%.timing: $(BUILD)/%.def $(FLOW_SETUP) flow/report.tcl
 	    || { tail -30 $(@D)/$*.$$mode.log; exit 1; }; \
 	done
 	cat $(foreach mode,$(REPORT_MODES),$(@D)/$*.$(mode).summary) > $@
+include tools/eqcheck.mk
