@@ -31,6 +31,15 @@ target                   writes                                what it does
 ``check-floorplan`` and ``early`` exit with 1 when a check fails. Any target
 can be run from a clean checkout, and builds what it needs.
 
+``make eqcheck`` proves the placed netlist (``3_place.def``, scan flops
+stitched) equal to the RTL of ``design.json``, with ``scan_en`` and
+``test_mode`` held at 0 and ``scan_out`` left out of the comparison. Both
+clocks are compared, but glitches and clock crossings are not checked, and an
+x of the RTL may take any value. It passes only on a finished proof: about
+3 min with 4 threads (2 min 40 s of it the proof, the rest the reference and
+hints), within a wall budget of ``EQ_BUDGET`` = 420 s; ``EQ_SOURCE`` names
+another DEF or netlist. A placed netlist with one gate changed failed it.
+
 Variables
 ---------
 
