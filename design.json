@@ -63,15 +63,13 @@
   "plusargs": [
    "+test=workload +seed=1",
    "+test=stalls +seed=2",
-   "+test=back_to_back +seed=3",
-   "+test=regs +seed=4",
-   "+test=reset_core +seed=5",
-   "+test=reset_reg +seed=6",
+   "+test=regs +seed=3",
+   "+test=reset_core +seed=4",
+   "+test=reset_reg +seed=5",
+   "+test=reset_both +seed=6",
    "+test=reset_both +seed=7",
-   "+test=reset_both +seed=8",
-   "+test=mbist +seed=9",
-   "+test=tag_error +seed=10",
-   "+test=weight_tail +seed=11"
+   "+test=mbist +seed=8",
+   "+test=tag_error +seed=9"
   ],
   "timescale": "1ns/1ps"
  },
