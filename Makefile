@@ -62,7 +62,7 @@ ci-layout: $(PLACE_DEF) place-timing
 	$(PYTHON) scripts/ci_gate.py checks $(BUILD)/check_floorplan.log floorplan
 	$(PYTHON) scripts/ci_gate.py timing $(BUILD)/reports/3_place.timing
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_OUT)/ci-early
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 clean:
 	rm -rf $(BUILD)

@@ -31,7 +31,7 @@ target                   writes                                what it does
 ``check-floorplan`` and ``early`` exit with 1 when a check fails. Any target
 can be run from a clean checkout, and builds what it needs.
 
-``make eqcheck`` proves the placed netlist (``3_place.def``, scan flops
+``make equivalence`` proves the placed netlist (``3_place.def``, scan flops
 stitched) equal to the RTL of ``design.json``, with ``scan_en`` and
 ``test_mode`` held at 0 and ``scan_out`` left out of the comparison. Both
 clocks are compared, but glitches and clock crossings are not checked, and an
