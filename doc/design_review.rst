@@ -41,7 +41,7 @@ model is ``model/cycle_model.py``.
      - high
      - Two swish look-ups a cycle plus biases and depthwise weights need 2.6 to 3.1 accesses a cycle of two parameter SRAMs.
      - Swish is computed in logic (piecewise-linear sigmoid). Depthwise weights are read once per segment and group, and the bias of the output group is held in a register.
-     - Unit bench of ``fusion_swish`` over all 256 inputs at each ``fs`` against ``tests/cases/swish``; ``layer_cycles``.
+     - Unit bench of ``fusion_swish`` over all 256 inputs at each ``fs`` (``tests/unit/datapath``); every output beat of the bench runs, bit exact; ``layer_cycles``.
    * - DR-6
      - high
      - The 1024x64 read misses setup by about 80 ps at slow, and a 0.5 ns early tap does not cover the data hold of about 1.05 ns. The Liberty has no arcs from ``A_BIST_CLK``.
@@ -51,7 +51,7 @@ model is ``model/cycle_model.py``.
      - high
      - Weights or scales written during the last 1,100 cycles of a layer change P7_out.
      - ``wgt_tready`` stays low and SCALE and CTRL writes are refused from START until the last ``fout_`` beat is accepted.
-     - ``weight_tail``: a weight beat and a SCALE write in several phases of the tail with ``fout_`` stalled.
+     - ``workload``: a weight block and SCALE and START writes during the tail; ``stalls``: the same during holds of ``fout_``; ``weight_tail``, a longer run outside the sign-off set, holds ``fout_`` at five points of the tail.
    * - DR-8
      - medium
      - A reset of one domain alone leaves the register copies disagreeing, replays a stale write, or acknowledges a request during a core reset.
