@@ -18,6 +18,14 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0
 detailed_placement
+
+# Legalization in the crowded rows moves cells far enough to leave weak
+# drivers on long wires (runs/07), so the repair runs once more on the
+# legal placement.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.0
+detailed_placement
 check_placement -verbose
 global_connect
 
