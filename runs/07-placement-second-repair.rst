@@ -1,7 +1,7 @@
 Placement with a second repair after legalization
 =================================================
 
-The CI run on commit ``1eae92c`` (a clean clone, ``make ci``) placed the
+The CI run on commit ``ee2fa62`` (a clean clone, ``make ci``) placed the
 design with a setup miss of 2.882 ns, TNS 13.4 ns, again at the end of the
 ``fout_tx`` read multiplexer:
 
@@ -19,10 +19,10 @@ second ``repair_design`` and ``repair_timing`` on the legal placement,
 followed by one more ``detailed_placement``.
 
 ``make place place-timing`` with ``BUILD=build/flow-r07``, from the synthesis
-and floorplan of that CI run (same RTL), 4 threads, 3 min 57 s:
+and floorplan of that CI run (the RTL of commit ``08d6573`` is the same), 4 threads, 3 min 57 s:
 
 =====================  =============  =============
-figure                 CI, 1eae92c    run 07
+figure                 CI, ee2fa62    run 07
 =====================  =============  =============
 setup WNS, slow        -2.882 ns      +0.276 ns
 setup TNS, slow        -13.4 ns       0

@@ -7,4 +7,4 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_gcells,drc,cell_
 04,df2b0ca,clock tree,-0.042,-0.2,0.086,,,,,04-clock-tree-buffers.rst
 05,df2b0ca,clock tree,0.050,0.0,0.080,,,,,04-clock-tree-buffers.rst
 06,1a35438,placement,-1.007,-1.0,0.049,,,2.644,139643,06-placement-requant-stage.rst
-07,1eae92c,placement,0.276,0.0,0.049,,,2.652,139946,07-placement-second-repair.rst
+07,08d6573,placement,0.276,0.0,0.049,,,2.652,139946,07-placement-second-repair.rst
