@@ -11,14 +11,15 @@ block. The design holds 24 SRAM macros and about 140,000 cells.
 
 ![placed layout](doc/layout.png)
 
-The picture is the placed design of commit `1a35438` (`runs/06`): the 24 SRAMs
+The picture is the placed design of commit `08d6573` (`runs/07`): the 24 SRAMs
 in three columns with the weights in the north, the partial sums around the
 central band and the line buffers in the south, the logic rows in between and
 in the east strip, and the keep-out in the north-east corner.
 
 **Status: not signed off.** The RTL, the testbench and the flow up to
-placement run at full size. The block misses its utilization target, and
-routing, the whole sign-off run and the hand-off views are still to come.
+placement run at full size, and placed timing is met with ideal clocks. The
+block misses its utilization target, and routing, the whole sign-off run and
+the hand-off views are still to come.
 
 ## Targets
 
@@ -26,15 +27,17 @@ Figures from the commit and run named in each row.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| layer time | at most 230,000 cycles | 229,219 cycles | bench `workload`, commit `d53e179` |
-| placed setup, slow, `func` and `mbist` | WNS at least -0.38 ns (issue target), 0 at sign-off | -1.007 ns, one endpoint, TNS -1.0 ns | `runs/06`, commit `1a35438` |
-| placed hold, fast | at least 0 | +0.049 ns | `runs/06` |
-| die area | within 7 mm2, 1.3:1 | 6.997 mm2, 3,016 x 2,320 um (provisional) | `runs/06` |
-| utilization | 62% | 87.9% (cells 2.64 mm2 after scan) | `runs/06` |
-| keep-out 250 x 250 um, north-east | no cells, no Metal1 to Metal5 | met | floorplan check, `runs/06` |
-| pin sides | west `fin_` and `wgt_`, east `fout_`, south others | met | floorplan check, `runs/06` |
-| scan | 8 chains within 1% | 2,721 to 2,722 flops (spread 1) | floorplan check, `runs/06` |
-| memory BIST, RTL | passes | passes, 20,488 cycles | bench `mbist`, commit `d53e179` |
+| layer time | at most 230,000 cycles | 229,219 cycles | `signoff --only bench`, run `workload`, commit `f510903` |
+| placed setup, slow, `func` and `mbist` (ideal clocks) | WNS at least -0.38 ns, 0 at sign-off | +0.276 ns, TNS 0 | `runs/07`, commit `08d6573` |
+| placed hold, fast | at least 0 | +0.049 ns | `runs/07` |
+| die area | within 7 mm2, 1.3:1 | 6.997 mm2, 3,016 x 2,320 um (provisional) | `runs/07` |
+| utilization | 62% | 88.2% (cells 2.65 mm2 after scan) | `runs/07` |
+| keep-out 250 x 250 um, north-east | no cells, no Metal1 to Metal5 | met | floorplan check, `runs/07` |
+| pin sides | west `fin_` and `wgt_`, east `fout_`, south others | met | floorplan check, `runs/07` |
+| scan | 8 chains within 1% | 2,721 to 2,722 flops (spread 1) | floorplan check, `runs/07` |
+| equivalence of the placed netlist with the RTL | proved | proved (scan held off) | `make ci` on a clean clone, commit `ee2fa62` |
+| mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 15 of 20 | `signoff --only mutants`, commit `f510903` |
+| memory BIST, RTL | passes | passes, 20,488 cycles | bench `mbist`, commit `f510903` |
 | memory BIST, final netlist | passes | not run | |
 | IR drop, current density, antennas, fill, decap, spare cells, DRC, LVS | see `signoff/bifpn_neck.limits.toml` | not run (no routed layout yet) | |
 
@@ -55,14 +58,18 @@ Closed:
 - Four-state reset check of the control outputs (`tools/xcheck.sh`).
 - Constraints by mode (`func`, `shift`, `capture`, `mbist`), synthesis,
   floorplan, power grid, scan insertion and stitching, and placement, driven by
-  `make`.
+  `make`, with placed setup and hold met at the slow and fast corners in
+  `func` and `mbist` (ideal clocks).
+- Equivalence of the placed netlist with the RTL, and the early sign-off check
+  of the constraints, both in CI.
 
 Open (each with its figure in `signoff/pending`):
 
 - The cells do not fit the 62% utilization target inside 7 mm2 (87.9%). The
   flip-flops of `pw_array`, `row_sched` and `fout_tx` are the largest share
   (`runs/01`).
-- Placed setup misses by 1.007 ns on one endpoint in `fout_tx`.
+- Nine mutants survive (`tb/README.rst`), within the bars.
+- A first clock tree exists (`runs/03`, `runs/04`) but is not yet in CI.
 - Routing, antenna repair, fill, decap and spare cells, GDS, the hand-off views
   and a whole sign-off run (the next issue).
 - Coverage is not yet in CI, and the RTL is not frozen.
