@@ -8,3 +8,4 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_gcells,drc,cell_
 05,df2b0ca,clock tree,0.050,0.0,0.080,,,,,04-clock-tree-buffers.rst
 06,1a35438,placement,-1.007,-1.0,0.049,,,2.644,139643,06-placement-requant-stage.rst
 07,08d6573,placement,0.276,0.0,0.049,,,2.652,139946,07-placement-second-repair.rst
+08,6e2fb7e,placement (CI),0.276,0.0,0.049,,,2.652,139946,08-ci-clean-clone.rst
