@@ -26,7 +26,7 @@ Layout checks on the placed design (same placement as ``runs/07``):
    PASS  exceptions   3 of 3 items passed, 172 s
    PASS  constrained  33 of 33 items passed, 174 s
    PASS  sdc          39 of 39 items passed, 176 s
-   eqcheck: PASS (3_place.def equal to the RTL in 151 s)
+   (equivalence) PASS, 3_place.def equal to the RTL, 151 s of proof
 
 The placed timing repeated ``runs/07`` exactly at 4 threads: setup WNS +0.276
 ns in ``func`` and ``mbist``, hold +0.049 ns. Not run in CI: the clock tree,
