@@ -35,7 +35,7 @@ Figures from the commit and run named in each row.
 | keep-out 250 x 250 um, north-east | no cells, no Metal1 to Metal5 | met | floorplan check, `runs/07` |
 | pin sides | west `fin_` and `wgt_`, east `fout_`, south others | met | floorplan check, `runs/07` |
 | scan | 8 chains within 1% | 2,721 to 2,722 flops (spread 1) | floorplan check, `runs/07` |
-| equivalence of the placed netlist with the RTL | proved | proved (scan held off) | `make ci` on a clean clone, commit `ee2fa62` |
+| equivalence of the placed netlist with the RTL | proved | proved (scan held off) | `make ci` on a clean clone, `runs/08`, commit `6e2fb7e` |
 | mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 15 of 20 | `signoff --only mutants`, commit `f510903` |
 | memory BIST, RTL | passes | passes, 20,488 cycles | bench `mbist`, commit `f510903` |
 | memory BIST, final netlist | passes | not run | |
