@@ -17,7 +17,6 @@ ROUTE_DEF = $(BUILD)/5_route.def
 
 REPORT_MODES ?= func mbist
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-
 SIGNOFF_OUT = build/signoff
 
 .PHONY: ci model-check ci-function ci-layout all synth floorplan place cts route check-floorplan place-timing cts-timing early clean
@@ -43,7 +42,7 @@ check-floorplan: $(PLACE_DEF)
 	  > $(BUILD)/check_floorplan.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|ERROR)' $(BUILD)/check_floorplan.log; exit $$status
 
 early: $(PLACE_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_OUT)/early
 
 # Continuous integration: the README's test command
 ci: model-check ci-function ci-layout
@@ -61,7 +60,7 @@ ci-layout: $(PLACE_DEF) place-timing
 	-$(MAKE) check-floorplan
 	$(PYTHON) scripts/ci_gate.py checks $(BUILD)/check_floorplan.log floorplan
 	$(PYTHON) scripts/ci_gate.py timing $(BUILD)/reports/3_place.timing
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_OUT)/ci-early
+	$(MAKE) early
 	$(MAKE) equivalence
 
 clean:

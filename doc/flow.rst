@@ -11,22 +11,22 @@ each stage are named in ``tools/README.rst``.
 Targets
 -------
 
-=======================  ====================================  ==========================================
-target                   writes                                what it does
-=======================  ====================================  ==========================================
-``synth``                ``build/flow/synth/bifpn_neck.v``     synthesis at the slow corner, flat netlist;
-                                                               ``units.rpt`` counts cells by unit
-``floorplan``            ``build/flow/2_floorplan.def``        outline, macros, keep-out, pins, scan flops,
-                                                               power grid
-``place``                ``build/flow/3_place.def``            placement, scan stitching, repair
-``place-timing``         ``build/flow/reports/3_place.timing`` setup (slow) and hold (fast) in func and mbist
-``cts-timing``           ``build/flow/reports/4_cts.timing``   the same after the clock tree
-``check-floorplan``      ``build/flow/check_floorplan.log``    floorplan and scan check of the placed design
-``early``                ``build/signoff/bifpn_neck.early``    ``signoff run --early`` on the placed DEF
-``cts``                  ``build/flow/4_cts.def``              register tree, SRAM clock branch, repair
-``route``                ``build/flow/5_route.def``            not written yet
-``clean``                                                      removes ``build/flow``
-=======================  ====================================  ==========================================
+=======================  ======================================  ==========================================
+target                   writes                                  what it does
+=======================  ======================================  ==========================================
+``synth``                ``build/flow/synth/bifpn_neck.v``       synthesis at the slow corner, flat netlist;
+                                                                 ``units.rpt`` counts cells by unit
+``floorplan``            ``build/flow/2_floorplan.def``          outline, macros, keep-out, pins, scan flops,
+                                                                 power grid
+``place``                ``build/flow/3_place.def``              placement, scan stitching, repair
+``place-timing``         ``build/flow/reports/3_place.timing``   setup (slow) and hold (fast) in func and mbist
+``cts-timing``           ``build/flow/reports/4_cts.timing``     the same after the clock tree
+``check-floorplan``      ``build/flow/check_floorplan.log``      floorplan and scan check of the placed design
+``early``                ``build/signoff/early``                 ``signoff run --early`` on the placed DEF
+``cts``                  ``build/flow/4_cts.def``                register tree, SRAM clock branch, repair
+``route``                ``build/flow/5_route.def``              not written yet
+``clean``                                                        removes ``build/flow``
+=======================  ======================================  ==========================================
 
 ``check-floorplan`` and ``early`` exit with 1 when a check fails. Any target
 can be run from a clean checkout, and builds what it needs.
