@@ -115,3 +115,48 @@ repair (which buffers ``scan_en`` and the resets) and setup repair follow.
 
 Until the clock tree is built, timing takes the SRAM clock pins as 1.3 ns early
 (``doc/clocking.rst``).
+
+Layout checks
+-------------
+
+The sign-off command judges placement, the grid, routing, antennas and the
+static drop. The specification's targets that it does not measure are held by
+two scripts of ours on the final DEF. Each prints one ``PASS`` or ``FAIL`` line
+per item with its figure, which ``scripts/ci_gate.py`` reads like the floorplan
+check.
+
+``scripts/check_layout.tcl`` runs in OpenROAD with ``CHECK_DEF`` and ``BUILD``
+set, as the floorplan check does. Spare cells are the instances named
+``spare_<group>_<index>``, the tie cells of each group included, and the flow
+lists them in ``spare_cells.txt`` of the build folder, one line each with
+instance, master and the lower left corner of the placed cell in um. A spare
+cell that an ECO puts to use must leave the list and lose its name, or the
+checks count it as a spare with an input driven by logic.
+
+=============================  ===================================================================
+item                           rule
+=============================  ===================================================================
+``decap``                      ``sg13g2_decap_*`` cells have at least 4% of the area of all other
+                               standard cells, fill cells left out
+``spare_count``                spare cells are at least 1% of the logic, tie and spare cells
+                               (fill, decap, antenna and tap cells are not counted)
+``spare_distance``             every logic and tie cell has its centre within 250 um of the mean
+                               centre of a spare group
+``spare_ties``                 every input of a spare cell is on a supply net or on a net that only
+                               tie cells drive
+``spare_list``                 the list and the DEF name the same cells, masters and corners
+``utilization``                standard cells over the rows, within 5 points of 62%, as on the
+                               floorplan
+``keepout_*``                  the keep-out of the floorplan check, and no regular or special wire
+                               or via on Metal1 to Metal5 in the north-east square
+=============================  ===================================================================
+
+``scripts/current_density.py DEF FOLDER`` reads ``NET.current.csv`` of every
+supply net from the folder that the sign-off IR run writes, and gives the worst
+resistor of each layer as a share of the technology LEF's ``DCCURRENTDENSITY``
+(mA per um of width, or per cut). It fails at 70% or more, and on a missing
+file, column or limit. The CSV gives only nodes and currents, so the script
+finds the shapes in the DEF and the LEFs. A wire segment takes the narrower side
+of the narrowest supply shape that holds it, which errs on the high side, and a
+via's current is taken as shared evenly by its cuts. Resistors that lie wholly
+inside the cells' own supply pins are counted and left out.
