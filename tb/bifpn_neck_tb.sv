@@ -32,6 +32,8 @@ module bifpn_neck_tb;
   localparam real REG_PERIOD_NS = 20.0;
   localparam real RESET_NS      = 100.0;
   localparam int  REG_TIMEOUT   = 400;
+  localparam int  LAYER_LIMIT   = 230000;
+  localparam int  RACE_BEATS    = 512;
 
   // Output checker modes
   localparam int FOUT_NONE   = 0;
@@ -195,10 +197,14 @@ module bifpn_neck_tb;
   // instant and no bench process races another.
   real reg_offset_ns = 1.001;
 
+  // clk_reg stops in test mode, where the register side runs on clk_core
+  bit clk_reg_running = 1'b1;
+
   initial begin
     #(reg_offset_ns);
     forever begin
-      clk_reg = ~clk_reg;
+      if (clk_reg_running || clk_reg)
+        clk_reg = ~clk_reg;
       #(REG_PERIOD_NS / 2.0);
     end
   end
@@ -711,7 +717,7 @@ module bifpn_neck_tb;
 
     if (!judge_reset)
       ;
-    else if (core_edges_out_of_reset <= 2) begin
+    else if (core_edges_out_of_reset <= (test_mode ? 0 : 2)) begin
       if (fin_tready !== 1'b0 || wgt_tready !== 1'b0)
         report_error($sformatf("tready %b/%b (fin/wgt) during core reset, edge %0d after release",
                                fin_tready, wgt_tready, core_edges_out_of_reset));
@@ -802,6 +808,34 @@ module bifpn_neck_tb;
     core_low_now = 1'b0;
     reg_ack_last = (reg_ack === 1'b1);
     reg_req_last = reg_req;
+  end
+
+  // Register side hold after a core reset
+  // The hold ends two clk_reg edges after the synchronized release, that is
+  // after the fourth edge, so reg_ack cannot rise before the fifth. A request
+  // raised during or after the reset only starts then and needs three more
+  // edges to reach reg_ack, so for it the bound is the eighth edge.
+  int reg_edges_after_release = 1000;
+  bit request_across_reset = 1'b0;
+
+  always @(negedge rst_core_n)
+    request_across_reset = (reg_req === 1'b1);
+
+  always @(negedge reg_req)
+    request_across_reset = 1'b0;
+
+  always @(posedge rst_core_n)
+    reg_edges_after_release = 0;
+
+  always @(posedge clk_reg)
+    if (reg_edges_after_release < 1000)
+      reg_edges_after_release++;
+
+  always @(posedge reg_ack) begin
+    if (judge_reset && !test_mode && rst_core_n && rst_reg_n
+        && reg_edges_after_release < (request_across_reset ? 5 : 8))
+      report_error($sformatf("reg_ack rose at clk_reg edge %0d after the core reset ended (%0s)", reg_edges_after_release,
+                             request_across_reset ? "request held across it" : "request made after it fell"));
   end
 
   // Layer control
@@ -950,6 +984,9 @@ module bifpn_neck_tb;
       report_error("no layer timing recorded");
     else
       $display("FIGURE layer_cycles %0d", layer_last_cycle - layer_first_cycle + 1);
+    if (layer_last_cycle - layer_first_cycle + 1 > LAYER_LIMIT)
+      report_error($sformatf("layer took %0d cycles, over the limit of %0d", layer_last_cycle - layer_first_cycle + 1,
+                             LAYER_LIMIT));
     if (peak_from_time < 0.0 || peak_to_time < peak_from_time)
       report_error("P3_out rows 16 to 47 not seen");
     else begin
@@ -1267,6 +1304,89 @@ module bifpn_neck_tb;
     pulse_core_reset(RESET_NS);
     wait_weights_sent();
     expect_reset_state("after a reset that ended the layer", 32'(1) << (16 + memory));
+
+    start_against_weights();
+  endtask
+
+  // START against a weight block of random words. The block's header is
+  // offered a little later in each attempt until it is taken in the cycles in
+  // which START takes effect. Before that, the header clears WGT_VALID first
+  // and START is refused. In the window START is taken, the header still
+  // clears WGT_VALID, every data beat taken with it is lost with ERR_WGT, and
+  // the layer runs on the old weights. The memory is one that the first
+  // output rows use, so a lost beat that was written shows in the output.
+  task automatic start_against_weights();
+    int          memory;
+    int          attempts;
+    bit          hit;
+    longint      taken_before;
+    int          taken;
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          acked;
+    realtime     ack_time;
+
+    configure_layer(0);
+    memory = (random_below(5) == 4) ? 8 : random_below(4);
+    hit = 1'b0;
+    attempts = 0;
+    reg_random_gaps = 1'b0;
+    for (int offset = 0; offset < 16 && !hit; offset++) begin
+      attempts++;
+      arm_output_check(RACE_BEATS, 1'b1);
+      taken_before = wgt_accepted;
+      fork
+        reg_transfer(1'b1, ADDR_CTRL, 32'h1, unused, acked, ack_time);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (offset)
+            @(posedge clk_core);
+          @(negedge clk_core);
+          wgt_queue.push_back(weight_header(memory, 0, 512));
+          for (int i = 0; i < 512; i++)
+            wgt_queue.push_back(weight_data(random_double_word()));
+        end
+      join
+      read_status(value);
+      taken = int'(wgt_accepted - taken_before);
+      if (!value[BUSY]) begin
+        // Refused, so nothing was lost and the block loads whole
+        fout_mode = FOUT_NONE;
+        if (taken == 0 || !value[ERR_START])
+          report_error($sformatf("START not taken, but not refused by a header before it: STATUS %h, %0d weight beats taken",
+                                 value, taken));
+        wait_weights_sent();
+        check_reg(ADDR_STATUS, WGT_VALID_ALL | (32'(1) << ERR_START), 32'hFFFF_FFFF, "block after a refused START");
+        push_case_weights(block_start[memory], block_start[memory] + 512);
+        wait_weights_sent();
+        reg_write(ADDR_STATUS, 32'(1) << ERR_START);
+      end else begin
+        layer_running = 1'b1;
+        if (taken == 0)
+          break;
+        hit = 1'b1;
+        if (value !== ((WGT_VALID_ALL & ~(32'(1) << (16 + memory))) | (taken > 1 ? 32'(1) << ERR_WGT : 32'h0)
+                       | 32'(1)))
+          report_error($sformatf("START with %0d weight beats of memory %0d taken as it took effect: STATUS %h",
+                                 taken, memory, value));
+      end
+    end
+    reg_random_gaps = 1'b1;
+    note($sformatf("START against a block of memory %0d: %0d attempts, %0d beats taken in the window", memory,
+                   attempts, taken));
+    if (!hit)
+      report_error("START never met the weight block");
+
+    // The layer runs on the old weights, checked over the first P3_out row
+    push_case_input(0, fin_count - 1);
+    wait_outputs(RACE_BEATS);
+    check_reg(ADDR_STATUS, 32'(1), 32'h0000_0001, "layer started against a weight block");
+    @(negedge clk_core);
+    while (wgt_queue.size() > 1)
+      void'(wgt_queue.pop_back());
+    pulse_core_reset(RESET_NS);
+    wait_weights_sent();
+    check_reg(ADDR_STATUS, 32'(1) << CFG_LOST, ~(32'(1) << ERR_WGT), "after the layer started against a block");
   endtask
 
   task automatic test_reset_core();
@@ -1354,15 +1474,18 @@ module bifpn_neck_tb;
     end
 
     // Requests made during a core reset, and in the first register cycle after it
-    data = random_word() & SCALE_MASK;
-    fork
-      pulse_core_reset(RESET_NS);
-      begin
-        #(20.0 + random_below(40000) * 0.001);
-        reg_write(ADDR_SCALE + 8'd2, data);
-      end
-    join
-    check_reg(ADDR_SCALE + 8'd2, data, 32'hFFFF_FFFF, "write requested during a core reset");
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      node = random_below(8);
+      data = random_word() & SCALE_MASK;
+      fork
+        pulse_core_reset(RESET_NS);
+        begin
+          #(20.0 + random_below(40000) * 0.001);
+          reg_write(ADDR_SCALE + 8'(node), data);
+        end
+      join
+      check_reg(ADDR_SCALE + 8'(node), data, 32'hFFFF_FFFF, "write requested during a core reset");
+    end
     reg_random_gaps = 1'b0;
     fork
       pulse_core_reset(RESET_NS);
@@ -1569,14 +1692,30 @@ module bifpn_neck_tb;
   task automatic test_mbist();
     longint start_cycle;
     longint cycles;
+    longint taken_before;
+    int     late_beats;
+    int     memory;
+    logic [31:0] value;
 
     watchdog_cycles = 500000;
     load_case(case_or("layer_a"));
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
       report_error("memory test outputs not low before the test");
 
-    @(negedge clk_core);
+    // Every memory valid, then a weight block running into the start of the
+    // test. Beats taken after mbist_en rose are lost to the test.
+    load_weights(0);
+    clear_status();
+    model_wgt_errors = 0;
+    check_reg(ADDR_STATUS, WGT_VALID_ALL, 32'hFFFF_FFFF, "weights before the memory test");
+    memory = random_below(10);
+    push_case_weights(block_start[memory], block_start[memory] + 512);
+    taken_before = wgt_accepted + 50 + random_below(400);
+    while (wgt_accepted < taken_before)
+      @(negedge clk_core);
+
     mbist_en = 1'b1;
+    taken_before = wgt_accepted;
     start_cycle = cycle;
     while (mbist_done !== 1'b1) begin
       @(posedge clk_core);
@@ -1595,6 +1734,13 @@ module bifpn_neck_tb;
       report_error($sformatf("memory test finished after only %0d cycles", cycles));
     if (mbist_fail !== 1'b0)
       report_error("memory test failed");
+    late_beats = int'(wgt_accepted - taken_before);
+    if (late_beats == 0)
+      report_error("no weight beat taken after mbist_en rose");
+    read_status(value);
+    if (value !== (32'(1) << ERR_WGT))
+      report_error($sformatf("STATUS %h after the memory test, %0d weight beats taken after mbist_en rose", value,
+                             late_beats));
     repeat (50) begin
       @(posedge clk_core);
       if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
@@ -1606,6 +1752,11 @@ module bifpn_neck_tb;
       @(posedge clk_core);
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
       report_error("memory test outputs not cleared after mbist_en fell");
+
+    // The rest of the block loads, but the block lost beats to the test
+    wait_weights_sent();
+    check_reg(ADDR_STATUS, 32'(1) << ERR_WGT, 32'hFFFF_FFFF, "block cut by the memory test");
+    note($sformatf("memory %0d: %0d weight beats taken after mbist_en rose", memory, late_beats));
 
     // The block works after a core reset
     pulse_core_reset(RESET_NS);
@@ -1657,6 +1808,190 @@ module bifpn_neck_tb;
     pulse_core_reset(RESET_NS);
     expect_reset_state("after a reset that cleared ERR_TAG", 32'h0);
     tag_error_layer(1'b1);
+  endtask
+
+  // A weight block paused across the memory test. The test overwrites the
+  // words that the block wrote before it, so the block must not make its
+  // memory valid when it completes afterwards.
+  task automatic test_mbist_block();
+    int memory;
+    int first_words;
+
+    watchdog_cycles = 200000;
+    load_case(case_or("layer_a"));
+    load_weights(0);
+    clear_status();
+    memory = random_below(10);
+    first_words = 50 + random_below(400);
+    push_case_weights(block_start[memory], block_start[memory] + first_words);
+    wait_weights_sent();
+
+    @(negedge clk_core);
+    mbist_en = 1'b1;
+    while (mbist_done !== 1'b1)
+      @(posedge clk_core);
+    @(negedge clk_core);
+    mbist_en = 1'b0;
+    repeat (4)
+      @(posedge clk_core);
+
+    push_case_weights(block_start[memory] + first_words + 1, block_start[memory] + 512);
+    wait_weights_sent();
+    check_reg(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF,
+              $sformatf("block of memory %0d paused after %0d words across the memory test", memory, first_words));
+  endtask
+
+  // Register transfer in test mode, on clk_core edges
+  task automatic test_mode_transfer(input logic write, input logic [7:0] address, input logic [31:0] data,
+                                    output logic [31:0] read_data);
+    int waited;
+    read_data = '0;
+    @(negedge clk_core);
+    reg_wr = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > 100) begin
+        report_error($sformatf("test mode: %s of 0x%02h not acknowledged", write ? "write" : "read ", address));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    read_data = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge clk_core);
+      if (!write && reg_rdata !== read_data)
+        report_error($sformatf("test mode: reg_rdata of 0x%02h changed while reg_ack was high", address));
+      waited++;
+      if (waited > 100) begin
+        report_error("test mode: reg_ack stays high after reg_req fell");
+        break;
+      end
+    end
+    reg_wr = random_below(2);
+    reg_addr = random_word();
+    reg_wdata = random_word();
+  endtask
+
+  task automatic test_mode_check(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    test_mode_transfer(1'b0, address, '0, value);
+    if (value !== expected)
+      report_error($sformatf("test mode, %s: register 0x%02h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  task automatic test_mode_resets(input real length_ns);
+    align_reset_instant();
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    note_core_reset();
+    #(length_ns);
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+  endtask
+
+  // In test mode clk_core clocks the register side through the clock mux and
+  // both reset synchronizers are bypassed. clk_reg is stopped throughout, so
+  // every acknowledge comes from clk_core.
+  task automatic test_test_mode();
+    logic [31:0] written [8];
+    logic [31:0] value;
+    logic [31:0] data;
+    int          node;
+    int          waited;
+
+    watchdog_cycles = 200000;
+    load_case(case_or("layer_a"));
+    @(negedge clk_core);
+    clk_reg_running = 1'b0;
+    repeat (8)
+      @(negedge clk_core);
+    test_mode = 1'b1;
+    test_mode_resets(RESET_NS);
+    repeat (2)
+      @(negedge clk_core);
+
+    test_mode_check(ADDR_ID, ID_VALUE, "ID");
+    test_mode_check(ADDR_STATUS, 32'(1) << CFG_LOST, "STATUS after both resets");
+    test_mode_check(ADDR_LAYERS, 32'h0, "LAYERS");
+    test_mode_check(8'h04 + 8'(random_below(12)), 32'h0, "undefined address");
+    for (int n = 0; n < 8; n++) begin
+      written[n] = random_word();
+      test_mode_transfer(1'b1, ADDR_SCALE + 8'(n), written[n], value);
+    end
+    for (int n = 0; n < 8; n++)
+      test_mode_check(ADDR_SCALE + 8'(n), written[n] & SCALE_MASK, "SCALE read back");
+    test_mode_transfer(1'b1, ADDR_STATUS, 32'(1) << CFG_LOST, value);
+    test_mode_check(ADDR_STATUS, 32'h0, "CFG_LOST cleared");
+    test_mode_transfer(1'b1, ADDR_CTRL, 32'h1, value);
+    test_mode_check(ADDR_STATUS, 32'(1) << ERR_START, "START without weights");
+
+    // The core reset acts and ends at once, and a request made during it is
+    // held until it ends and then carried out
+    node = random_below(8);
+    data = random_word() & SCALE_MASK;
+    @(negedge clk_core);
+    align_reset_instant();
+    rst_core_n = 1'b0;
+    note_core_reset();
+    @(negedge clk_core);
+    reg_wr = 1'b1;
+    reg_addr = ADDR_SCALE + 8'(node);
+    reg_wdata = data;
+    reg_req = 1'b1;
+    repeat (20) begin
+      @(negedge clk_core);
+      if (reg_ack !== 1'b0)
+        report_error("test mode: reg_ack high during a core reset");
+    end
+    align_reset_instant();
+    rst_core_n = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < 100) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (reg_ack !== 1'b1)
+      report_error("test mode: request made during a core reset not acknowledged");
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0 && waited < 200) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    test_mode_check(ADDR_SCALE + 8'(node), data, "write requested during a core reset");
+    test_mode_check(ADDR_STATUS, 32'(1) << CFG_LOST, "STATUS after a core reset");
+
+    // A register reset alone keeps the core registers
+    test_mode_transfer(1'b1, ADDR_STATUS, 32'(1) << CFG_LOST, value);
+    align_reset_instant();
+    rst_reg_n = 1'b0;
+    @(negedge clk_core);
+    if (reg_ack !== 1'b0)
+      report_error("test mode: reg_ack high during a register reset");
+    #(RESET_NS);
+    align_reset_instant();
+    rst_reg_n = 1'b1;
+    test_mode_check(ADDR_SCALE + 8'(node), data, "SCALE after a register reset");
+    test_mode_check(ADDR_STATUS, 32'h0, "STATUS after a register reset");
+
+    // Back to functional mode, then a layer
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    clk_reg_running = 1'b1;
+    repeat (4)
+      @(posedge clk_reg);
+    test_mode_resets(RESET_NS);
+    repeat (4)
+      @(posedge clk_reg);
+    expect_reset_state("after leaving test mode", 32'h0);
+    configure_layer(0);
+    run_short_layer(short_beats);
   endtask
 
   // Refused requests with fout_ held low
@@ -1742,6 +2077,8 @@ module bifpn_neck_tb;
       "mbist":        test_mbist();
       "tag_error":    test_tag_error();
       "weight_tail":  test_weight_tail();
+      "test_mode":    test_test_mode();
+      "mbist_block":  test_mbist_block();
       default:        report_error({"unknown test ", test_name});
     endcase
     finish_bench();
