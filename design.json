@@ -70,7 +70,8 @@
    "+test=reset_both +seed=7",
    "+test=mbist +seed=8",
    "+test=tag_error +seed=9",
-   "+test=test_mode +seed=10 +short=512"
+   "+test=test_mode +seed=10 +short=512",
+   "+test=mbist_block +seed=11"
   ],
   "timescale": "1ns/1ps"
  },

@@ -85,7 +85,9 @@ module wgt_load (
 
   // A beat taken just before busy or mbist_active rose is written while the
   // SRAMs belong to the layer or the memory test, and the top drops that write.
-  // We mark its block broken so that it cannot set wgt_valid.
+  // We mark its block broken so that it cannot set wgt_valid. A block that is
+  // open while the memory test runs is broken too, because the test overwrites
+  // the words it has written so far.
   assign write_lost = (|mem_we) && (busy || mbist_active);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -111,7 +113,7 @@ module wgt_load (
           block_active <= 1'b0;
         end
       end
-      if (write_lost) begin
+      if (write_lost || (block_active && mbist_active)) begin
         block_broken <= 1'b1;
       end
     end

@@ -163,6 +163,11 @@ module tb_wgt_load;
         end
       end
     end
+
+    // The memory test overwrites the words of an open block
+    if (rst_n && mbist_active && model_active) begin
+      block_broken[model_block] = 1'b1;
+    end
   end
 
   // Writes leave in order, one per data beat. The top drops a write made
@@ -301,6 +306,32 @@ module tb_wgt_load;
     check_state("block held by busy or the memory test");
   endtask
 
+  // Send part of a block, run the memory test with the port idle, then send the rest
+  task automatic pause_in_block(input int beats);
+    beat_t beat;
+    int    errors_before;
+    queue_block(5, 0, WORDS, beats);
+    wait_idle();
+    errors_before = seen_errors;
+    @(negedge clk);
+    mbist_active = 1'b1;
+    repeat (30) @(negedge clk);
+    mbist_active = 1'b0;
+    for (int word = beats; word < WORDS; word++) begin
+      beat.header = 1'b0;
+      beat.data = {$urandom(), $urandom()};
+      send_queue.push_back(beat);
+    end
+    wait_idle();
+    check_state($sformatf("block paused after %0d beats across the memory test", beats));
+    if (wgt_valid[5]) begin
+      fail($sformatf("block paused after %0d beats across the memory test sets WGT_VALID", beats));
+    end
+    if (seen_errors != errors_before) begin
+      fail($sformatf("block paused after %0d beats across the memory test gives err_wgt", beats));
+    end
+  endtask
+
   initial begin
     #1;
     rst_n = 1'b0;
@@ -356,6 +387,12 @@ module tb_wgt_load;
     if (lost_writes == 0) begin
       fail("no write met busy or the memory test");
     end
+    load_all();
+
+    // A block paused across the memory test, at the header and in mid-block
+    pause_in_block(0);
+    load_all();
+    pause_in_block(1 + $urandom_range(0, WORDS - 2));
     load_all();
 
     $display("%0d beats, %0d err_wgt pulses, %0d lost writes", accepted, seen_errors, lost_writes);
