@@ -143,13 +143,16 @@ is written after the SRAMs have been handed to the layer or to the memory test,
 so the top drops that write. ``wgt_load`` sees this (a write while ``busy`` or
 ``mbist_active`` is high), pulses ``err_wgt`` and marks the block so that it
 cannot set its ``WGT_VALID`` bit. The START that caused it was accepted with
-every memory valid and runs on the old weights.
+every memory valid and runs on the old weights. A block that is open while
+``mbist_active`` is high is marked in the same way, without an ``err_wgt``
+pulse, because the memory test overwrites the words it has already written.
 
 ``fout_tx`` counts the words of issued tiles (``out_issue`` with
 ``out_issue_words`` of 16, 8 or 4, for tiles of every node) until they arrive.
 Each ``out_valid`` word ends one of them, and only words of nodes 3 to 7 enter
-its 32-word FIFO. ``out_room`` is high while the FIFO entries held plus the
-words still to come are at most 16.
+its 28-word FIFO. ``out_room`` is high while the FIFO entries held plus the
+words still to come are at most 12. The tag of each tile waits in a tile FIFO
+of four entries. A core reset empties both FIFOs.
 
 Unit benches
 ------------
@@ -171,11 +174,13 @@ bench                   checks
 ``tb_wgt_load``         against a beat-level model: whole, partial and cut blocks, bad
                         headers, data without a header, core resets at the header, beat
                         200 and the last beat, BUSY and the memory test inside a block,
-                        and every valid memory compared word by word
+                        a block paused across the memory test with the port idle, and
+                        every valid memory compared word by word
 ``tb_fout_tx``          tiles of 16, 8 and 4 words of all nodes, random and stalled
                         ``fout_tready``, AXI hold rule, tag packing, the credit rule (no
                         write into a full FIFO, no ``out_room`` without 16 free entries),
-                        ``empty``, and a core reset in traffic
+                        the tile FIFO (never over four tags, at least three under a
+                        stall of 4-word tiles), ``empty``, and a core reset in traffic
 ======================  ==================================================================
 
 The clock-mux path of ``test_mode`` and resets shorter than 100 ns are not

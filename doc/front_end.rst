@@ -40,9 +40,9 @@ Why two fusion units
 
 With one unit the fusion side is exactly as fast as the emit side, so every
 fusion-only job (row 0 of each node, 5,760 cycles in all) and every extra
-step of segment 0 stops the array, and the cycle model gives 233,482 cycles
+step of segment 0 stops the array, and the cycle model gives 233,474 cycles
 a layer. A second unit lets the fusion side run ahead and halves the
-fusion-only time, which gives 228,979 (see the results below).
+fusion-only time, which gives 228,973 (see the results below).
 
 Row jobs
 --------
@@ -97,14 +97,20 @@ of a column go in the same cycle.
 cycle  window access decided                                 push into ``dw_conv``
 =====  ====================================================  ==================================
 p0     first step of a group, segment ``k`` > 0: read
-       column ``16k-1``
+       column ``16k-1``. Last step of a group: read the
+       seam word of column ``16k'-1`` of the next group
 p1     first step of a group: read column ``16k`` (``k`` >   emit of the previous step's column
-       0) or column 0 (``k`` = 0)
+       0) or column 0 (``k`` = 0). Last step of a group:
+       read the seam word of column ``16k'``
 p2     read column ``c`` (``c`` < ``W``), or write fused
        column ``W-1`` (``c`` = ``W``)
-p3     write fused column ``c-2`` over row ``j-2``           first step of a group: first halo
-                                                             column, or the zero column
+p3     write fused column ``c-2`` over row ``j-2``. Last     first step of a group: first halo
+       two steps of a segment that is not the last: write    column, or the zero column
+       fused column ``c`` to the seam
 =====  ====================================================  ==================================
+
+Here ``k'`` is the segment of the next group (``k`` for groups 0 to 6,
+``k+1`` after group 7), and the seam reads are made only when ``k'`` > 0.
 
 Every request to a line-buffer macro leaves from a register, so the macro
 sees it in the cycle after the decision and the read data is there three
@@ -117,11 +123,24 @@ never wait. Column ``W`` is the zero column of the right edge, and row
 ``H`` (job ``H``) is a zero row with no fused word and no write-back.
 
 Because fused column ``c`` is written two steps late, the last two fused
-columns of a group in a segment (``16k+15`` and ``16k+16``) are still only in
-the write-back registers at the end of the group. They are saved in the seam
-(16 words of registers, two per group), and the first step of the same group
-in the next segment pushes them as the bottom row of the two halo columns,
-with rows ``j-2`` and ``j-1`` read from the window (not yet overwritten there).
+columns of a group in a segment (``16k+15`` and ``16k+16``) are never written
+back in that segment, since rows ``j-2`` and ``j-1`` of those columns are
+still needed by the halo of the next segment. They are saved in the seam, and
+the first step of the same group in the next segment pushes them as the bottom
+row of the two halo columns, with rows ``j-2`` and ``j-1`` read from the
+window (not yet overwritten there), and writes them back as columns ``c-2``.
+
+The seam is 16 words (two a group) in words 416 to 431 of the small window
+macro of the middle bank, ``u_lb_sram[(j-1) mod 2]``. Each word is written in
+p3 of its own step, where the middle bank is free, and both words of the next
+group are read in p0 and p1 of the group's last step, which reads nothing from
+the window. Only P3_out, P4_td and P4_out have more than one segment, and
+their windows are in the big macros, so in practice the seam shares its macro
+only with the row-0 writer, which keeps off these cycles. Two registers take
+the words as they arrive (in p3 of the last step and in the following cycle),
+and the first step loads them into the write-back registers in p1. The p0 read
+is made when the step starts, so a wait in p0 does not disturb it.
+
 The tap words of the next group are read into ``dw_conv``'s second register
 during the current group.
 
@@ -131,8 +150,8 @@ Line-buffer map
 Words of one row are at ``base + g*W + c`` for channel group ``g`` and
 column ``c``. Window slot ``s`` of every node is in macro bank ``s``
 (``u_lb_big_sram[s]`` and ``u_lb_sram[s]``). A store with several slots keeps
-them one after another from its base. The seam, the FIFO and the write-back
-registers are flops.
+them one after another from its base. The FIFO and the write-back registers
+are flops.
 
 ================  ================  =====  =====  ===========================================
 macro             content           base   slots  words a slot
@@ -145,6 +164,7 @@ u_lb_sram[s]      P5_out window     128    1      128
 u_lb_sram[s]      P6_td window      256    1      64
 u_lb_sram[s]      P6_out window     320    1      64
 u_lb_sram[s]      P7_out window     384    1      32
+u_lb_sram[s]      seam              416    1      16 (two a group)
 u_lb_sram[2]      P4_td store       0      2      256
 u_lb_sram[3]      P4 pool           0      2      256
 u_lb_sram[4]      P5_td store       0      3      128
@@ -155,7 +175,7 @@ u_lb_sram[5]      P6_td store       128    4      64
 u_lb_sram[5]      P7_in             384    1      128 (4 rows of 32)
 ================  ================  =====  =====  ===========================================
 
-Words 416 to 511 of ``u_lb_sram[0]`` and ``u_lb_sram[1]`` and 480 to 511 of
+Words 432 to 511 of ``u_lb_sram[0]`` and ``u_lb_sram[1]`` and 480 to 511 of
 ``u_lb_sram[4]`` are unused. The slot counts are the fewest for which every
 writer of the key order finds its slot free (``required_slots`` in the model).
 With the offsets first proposed (P4_out 11, P5_out 46, P6_out 81, P7_out 148)
@@ -168,9 +188,11 @@ Each macro takes one access a cycle. The two groups of macros see different
 users, so only two cases need arbitration:
 
 - Window banks (``u_lb_big_sram[0..1]``, ``u_lb_sram[0..1]``). The emit side
-  uses them in the fixed pattern above and never twice in a cycle. A row-0
-  write from the FIFO head waits for a cycle in which its macro is not used by
-  the emit side.
+  uses them in the fixed pattern above, seam included, and never twice in a
+  cycle. A row-0 write from the FIFO head waits for a cycle in which its macro
+  is not used by the emit side. Bank 1 has no other user, and its big and small
+  macros are never used in the same cycle, so one request register drives both
+  of them and the enables pick the macro.
 - Stores (``u_lb_sram[2..5]``). The array's result words are never stalled, so
   the resampler's writes and pool reads always win. A fusion read that meets
   one waits a cycle, and the fusion step waits with it. The stores are placed
@@ -180,8 +202,9 @@ users, so only two cases need arbitration:
 
 A pool row of an even finer row is written without a read. For an odd finer
 row the resampler reads the accumulated word when the even pixel of a pair
-arrives and writes the maximum five cycles later, so reads fall in the cycles
-of even pixels and writes in those of odd pixels, one access a cycle.
+arrives and writes the maximum three cycles later, in the cycle the read data
+arrives, so reads fall in the cycles of even pixels and writes in those of odd
+pixels, one access a cycle.
 
 The array must release a block buffer early
 -------------------------------------------
@@ -199,7 +222,7 @@ block buffers must not cost cycles. The cycle model assumes that
 
 As committed, ``pw_array`` frees a buffer at the end of the last tile and
 fetches the first tile only after the block is full. The model then gives
-249,645 cycles, and the layer bench below measures 253,030 with the RTL.
+249,639 cycles.
 
 Cycle model
 -----------
@@ -239,13 +262,13 @@ Results of ``python3 model/cycle_model.py``:
 =========================================  =========
 item                                       value
 =========================================  =========
-layer cycles                               228,979
+layer cycles                               228,973
 array-bound ideal (436 segments x 512)     223,232
 array idle, block not complete             2,790
-array idle, fusion-only jobs and lag       2,162
+array idle, fusion-only jobs and lag       2,164
 array idle, start                          352
 array idle, tap loads                      242
-array idle, rows not yet written           166
+array idle, rows not yet written           158
 array idle, other                          39
 fused FIFO peak                            8 of 8
 store slots used at once                   every store at its slot count
@@ -261,11 +284,14 @@ Other settings, same command with options:
 =============================================  ================
 setting                                        layer cycles
 =============================================  ================
-one fusion unit (``--fusion-units 1``)         233,482
-FIFO of 12 words (``--fifo 12``)               228,947
-array as committed (``--block-release 15``     249,645
+one fusion unit (``--fusion-units 1``)         233,474
+FIFO of 12 words (``--fifo 12``)               228,941
+array as committed (``--block-release 15``     249,639
 ``--array-start 18``)
-offsets first proposed (``--no-fit``)          232,682
+offsets first proposed (``--no-fit``           232,640
+``--offsets=-65,-30,-11,0,11,46,81,148``)
+row-0 writes not kept off the seam             228,973
+(``--no-seam-guard``)
 =============================================  ================
 
 The offsets were chosen by ``--search``, a coordinate descent that keeps only
@@ -282,7 +308,8 @@ setting                                result
 ``--no-slot-check --slots td1=2``      ``VIOLATION cycle 16940: td1 row 2 overwrites live row 0 in slot 0``
 ``--no-read-check``                    ``VIOLATION cycle 623: td0 row 0 read from slot 0 that holds row None``
 ``--slots td1=2`` (one slot fewer)     ``VIOLATION cycle 400000: layer did not finish (deadlock or too slow)``
-``--fusion-units 1``                   ``FAIL layer cycles 233482 over the limit 230000``
+``--fusion-units 1``                   ``FAIL layer cycles 233474 over the limit 230000``
+``--seam-in-window``                   ``VIOLATION cycle 2393: big1 gets 2 accesses``
 =====================================  ==============================================================
 
 Not modelled: ``fin_`` gaps and ``fout_`` back-pressure, the parameter port
@@ -306,9 +333,17 @@ cycles, which costs nothing because a job takes far longer. Job constants
 registers, so the longest path found by a generic two-input synthesis of
 ``row_sched`` and ``resampler`` (with ``fusion_swish`` and ``dw_conv`` replaced
 by registers) is 27 gates, from the candidate node through its conditions.
-That synthesis gives 4,482 flops and 15,235 cells for the two modules; the
-seam (1,024), the FIFO (520) and the macro request registers (about 600) are
-the largest groups. Neither figure is from the project's synthesis flow.
+That synthesis gave 4,482 flops and 15,235 cells for the two modules, with
+the seam still in registers. Neither figure is from the project's synthesis
+flow.
+
+In the project's synthesis (``make synth``, this change's synthesis) the
+``row_sched`` hierarchy has 5,987 flops, 38,399 cells and 591,517 um2
+without macros, against 7,514 flops, 43,781 cells and 695,274 um2 before the
+seam moved into the window macros. The largest groups are now the two
+depthwise weight sets (1,152 flops), the two fusion units (750), the fused
+FIFO (520), the depthwise window and its copy (768) and the resampler's store
+requests (292 flops of address and write data).
 
 Ports of ``row_sched``:
 
@@ -369,7 +404,10 @@ it, that a top-down row or pool row starts only in a slot whose old row has
 been read by all its jobs, that every fusion read finds its top-down row
 written and its pool row complete, that the FIFO neither overflows nor
 underflows and has one reader a cycle, that the two fusion units never
-deliver together, and that a ``fin_`` beat is popped only when offered.
+deliver together, that the weights of the next job never reach a fusion unit
+while a fire is in flight (they go to the units straight from the job
+registers), that the big and small macros of bank 1 are never requested in
+one cycle, and that a ``fin_`` beat is popped only when offered.
 
 Layer bench
 ~~~~~~~~~~~
@@ -382,9 +420,9 @@ other two cases with seed 5:
 ===================================  ============  ==========  =============
 run                                  result words  mismatches  layer cycles
 ===================================  ============  ==========  =============
-layer_a, seeds 1 and 2               43,648        0           253,030
-layer_a, ``fin_`` empty 30%          43,648        0           253,752
-layer_b, layer_edge                  43,648 each   0           253,030
+layer_a, seeds 1 and 2               43,648        0           229,207
+layer_a, ``fin_`` empty 30%          43,648        0           229,901
+layer_b, layer_edge                  43,648 each   0           229,207
 ===================================  ============  ==========  =============
 
 The bench was seen to fail on broken copies of the RTL, built in a scratch
@@ -393,7 +431,7 @@ folder:
 ===============================================  ==================================================
 change                                           result
 ===============================================  ==================================================
-seam restores the older column twice             data mismatch at word 527 (P3_out row 1)
+seam restores the older column twice             data mismatch at word 128 (P3_out row 0)
 flush writes column ``W-2``                      data mismatch at word 777
 pool keeps the pair maximum without the read     data mismatch at word 2560 (P4_out row 0)
 fusion reads granted against the array           data mismatch at word 2560
@@ -403,13 +441,22 @@ order                                             expects node 4 row 0
 P5_td store with 2 slots in ``row_sched``        layer stops after 2,048 words (stall), FAILED
 jobs opened without the slot condition           passes (see below)
 row-0 writer not kept off the emit side          passes (see below)
+seam words to the top row's bank                 ``bank1_single_macro_a`` fails
+parameter word taken without waiting for the     ``fusion_params_held_a`` fails
+read
 ===============================================  ==================================================
+
+The seam, pool, seam bank and parameter rows were run on the RTL with the
+seam in the window macros. The other rows were run on the RTL before that
+change and not repeated.
 
 Two changes pass, and both are guards that never act with the committed
 offsets. The slot condition is implied by opening in key order (above). The
 row-0 writer's arbitration is never needed because every row-0 job follows a
-job whose write-back bank or macro differs from the row-0 window. Both would
-matter after a change of ``KEY_OFFSET``, and no test covers that case.
+job whose write-back bank or macro differs from the row-0 window, and no
+row-0 job of a small window runs while the emit side is in a job with a seam
+(the model gives the same count with ``--no-seam-guard``). Both would matter
+after a change of ``KEY_OFFSET``, and no test covers that case.
 
 Not checked here: ``fout_`` back-pressure (the bench ties ``out_room`` high),
 the BIST pass-through, a ``start`` in mid-layer, and the timing of the

@@ -83,9 +83,15 @@ the cycle after ``start`` and falls after ``layer_done``.
 fin_rx to row_sched
 -------------------
 
-``fin_rx`` holds a small FIFO of accepted beats (``fin_tready`` is the
-registered "not almost full", never low for a combinational reason). Its
-output:
+``fin_rx`` holds a FIFO of four accepted beats (``fin_tready`` is the
+registered "not almost full", never low for a combinational reason). It counts
+the beat in its port register and the one that may be taken at the same edge
+against the free entries. When ``row_sched`` takes a beat every cycle (the
+P7_in rows), each beat stays one cycle in the FIFO, so three entries are
+counted and ``fin_tready`` stays high. The fusion side takes at most one beat
+every two cycles, and the rest of the depth covers gaps of the source. The
+workload run gives the same ``layer_cycles`` with four entries as with eight
+(this change's bench run). Its output:
 
 =========================  =====  ================================================
 signal                     dir    function
@@ -154,8 +160,11 @@ signal                     dir    function
 =========================  =====  ===================================================
 
 The array issues an output tile only while ``out_room`` is high, at most one
-every 16 cycles, and the tile's words follow within a fixed latency.
-``fout_tx`` holds 32 entries. Result words are never stalled once a tile is issued: ``fout_tx`` takes every
+every 16 cycles, and the tile's words follow within a fixed latency, back to
+back in pixel order from ``out_pixel[3:0]`` = 0. All words of a tile have the
+same ``out_node``, ``out_row``, ``out_pixel[5:4]`` and ``out_og``, and
+``fout_tx`` keeps that tag once per tile. ``fout_tx`` holds 28 entries. Result
+words are never stalled once a tile is issued: ``fout_tx`` takes every
 word with ``out_node`` >= 3, and ``row_sched`` takes every word with
 ``out_node`` <= 6 (top-down store or pool accumulator). ``bias_en`` has
 priority over the front end's reads of the parameter SRAMs, which are owned
@@ -185,8 +194,10 @@ of the new middle column, two channels a cycle over the next 4 cycles, and
 gives ``dw_valid``, ``dw_data[15:0]``, ``dw_pair[1:0]`` and ``dw_tag`` (the
 ``push_tag`` of that push) after the fixed latency ``DW_LATENCY``. Pushes
 without ``push_emit`` (the two halo columns at the start of a segment and
-group) may come in any cycle; pushes with ``push_emit`` are at least 4 cycles
-apart. The 9 tap words of the next group are loaded with ``kw_valid``,
-``kw_tap[3:0]``, ``kw_data[63:0]`` into a second weight register, which takes
+group) may come in any cycle except the one right after a push with
+``push_emit``, because ``dw_conv`` copies the emit's columns in that cycle and
+the next. Pushes with ``push_emit`` are at least 4 cycles apart. The 9 tap
+words of the next group are loaded with ``kw_valid``, ``kw_tap[3:0]``,
+``kw_data[63:0]`` into a second weight register, which takes
 over at the next push with ``push_group_start``. ``ds`` (4 bits) is the node's
 depthwise shift.

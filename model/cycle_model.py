@@ -24,7 +24,7 @@ ARRAY_START = 2
 BLOCK_RELEASE = 0
 RESULT_LATENCY = 8
 TD_WRITE_DELAY = 0
-POOL_WRITE_DELAY = 5
+POOL_WRITE_DELAY = 3
 
 MACRO_WORDS = {"lb0": 512, "lb1": 512, "lb2": 512, "lb3": 512,
                "lb4": 512, "lb5": 512, "big0": 1024, "big1": 1024}
@@ -77,7 +77,9 @@ STORE_MACROS = {
     "p7in": ["lb5"],
 }
 STORE_WORDS = {"td2": 256, "pool4": 256, "td1": 128, "pool5": 128, "td0": 64,
-               "pool6": 64, "pool7": 32, "p7in": 128}
+               "pool6": 64, "pool7": 32, "p7in": 128, "seam": 16}
+# Seam words (two a group) above the small windows, in both window banks
+SEAM_BASE = 416
 WINDOW_PLACE = {3: ("big", 0), 2: ("big", 512), 4: ("big", 768), 1: ("lb", 0),
                 5: ("lb", 128), 0: ("lb", 256), 6: ("lb", 320), 7: ("lb", 384)}
 
@@ -134,6 +136,12 @@ def build_map(slots, fit=True):
             macro = macros[s % len(macros)]
             place[(store, s)] = (macro, fill[macro])
             fill[macro] += STORE_WORDS[store]
+    for bank in (0, 1):
+        macro = "lb%d" % bank
+        if fill[macro] > SEAM_BASE:
+            raise SystemExit("map: %s windows reach word %d, over the seam" % (macro, fill[macro]))
+        place[("seam", bank)] = (macro, SEAM_BASE)
+        fill[macro] = SEAM_BASE + STORE_WORDS["seam"]
     for macro, used in fill.items():
         if fit and used > MACRO_WORDS[macro]:
             raise SystemExit("map: %s holds %d words, more than %d" % (macro, used, MACRO_WORDS[macro]))
@@ -146,7 +154,8 @@ class Violation(Exception):
 
 class Model:
     def __init__(self, offsets, slots, fifo_depth, arbiter=True, slot_check=True, read_check=True,
-                 fit=True, block_release=BLOCK_RELEASE, array_start=ARRAY_START, fusion_units=FUSION_UNITS):
+                 fit=True, block_release=BLOCK_RELEASE, array_start=ARRAY_START, fusion_units=FUSION_UNITS,
+                 seam_guard=True, seam_in_window=False):
         self.offsets = offsets
         self.slots = slots
         self.fifo_depth = fifo_depth
@@ -156,6 +165,8 @@ class Model:
         self.fusion_period = 4 // fusion_units
         self.block_release = block_release
         self.array_start = array_start
+        self.seam_guard = seam_guard
+        self.seam_in_window = seam_in_window
         self.place = build_map(slots, fit)
         self.order = job_order(offsets)
         self.errors = []
@@ -416,13 +427,20 @@ class Model:
         k, g, c, first = self.e_periods[self.e_period]
         top = (j % 2) if j >= 2 else None
         mid = (j - 1) % 2
+        # The seam of the next group is read in p0 and p1 of a group's last step,
+        # and the row-0 writer keeps off p0 even while the step waits.
+        columns = emit_columns(w, k)
+        seam = self.window(n, j % 2) if self.seam_in_window else self.place[("seam", mid)][0]
+        seam_fetch = c == columns[-1] and (k > 0 if g < GROUPS - 1 else k < segments(w) - 1)
+        seam_store = k < segments(w) - 1 and c >= columns[-1] - 1
+        held = {seam} if seam_fetch and self.seam_guard else set()
         if self.e_phase == 0:
             if first and t < self.e_tap_ready:
                 self.e_reason = "taps"
-                return used
+                return used | held
             if first and g % 2 == 0 and self.block_free == 0:
                 self.e_reason = "block buffer"
-                return used
+                return used | held
             need = 0
             if j < w and c < w:
                 need += 1
@@ -435,7 +453,7 @@ class Model:
                 ready += 1
             if ready < need:
                 self.e_reason = "fused"
-                return used
+                return used | held
             if first and g % 2 == 0:
                 self.block_free -= 1
                 self.blocks.append({"node": n, "row": j - 1, "k": k, "ig": g // 2, "ready": None})
@@ -469,6 +487,12 @@ class Model:
             used.add(self.window(n, j % 2))
         for macro in used:
             access[macro] += 1
+        # The seam words go through the small macro of the middle bank, counted
+        # apart so that a clash with the window shows as a second access.
+        if (self.e_phase in (0, 1) and seam_fetch) or (self.e_phase == 3 and seam_store):
+            access[seam] += 1
+            if self.seam_guard:
+                used.add(seam)
 
         if self.e_phase == 2 and g % 2 == 1 and c == emit_columns(w, k)[-1]:
             block = self.block_beats.pop((n, j, k, g // 2))
@@ -677,6 +701,8 @@ def main():
     parser.add_argument("--no-slot-check", action="store_true", help="start jobs without the slot-free condition")
     parser.add_argument("--no-read-check", action="store_true", help="start jobs before the rows they read exist")
     parser.add_argument("--no-fit", action="store_true", help="allow a map over the macro sizes (exploration only)")
+    parser.add_argument("--no-seam-guard", action="store_true", help="let row-0 writes ignore the seam accesses")
+    parser.add_argument("--seam-in-window", action="store_true", help="put the seam words in the top row's window macro")
     parser.add_argument("--search", type=int, metavar="ROUNDS", help="search the offsets from --offsets")
     parser.add_argument("--limit", type=int, default=230000)
     args = parser.parse_args()
@@ -687,7 +713,8 @@ def main():
     model = Model(offsets, parse_slots(args.slots, offsets), args.fifo,
                   arbiter=not args.no_arbiter, slot_check=not args.no_slot_check,
                   read_check=not args.no_read_check, fit=not args.no_fit,
-                  block_release=args.block_release, array_start=args.array_start, fusion_units=args.fusion_units)
+                  block_release=args.block_release, array_start=args.array_start, fusion_units=args.fusion_units,
+                  seam_guard=not args.no_seam_guard, seam_in_window=args.seam_in_window)
     try:
         cycles = model.run()
     except Violation:

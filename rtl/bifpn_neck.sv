@@ -411,6 +411,7 @@ module bifpn_neck (
   fout_tx u_fout_tx (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .out_valid       (out_valid),
     .out_data        (out_data),
     .out_node        (out_node),

@@ -1,10 +1,12 @@
 // Depthwise 3 x 3 convolution over a 3-column window of 8 channels, two channels a cycle.
-// Every push shifts a column in at the right. A push with push_emit also takes a copy
-// of pairs 1 to 3 of the new window, because later pushes may shift the window while
-// the 4 pairs are computed (pair 0 is read from the window in the next cycle, before
-// any later push lands). Weights load into a shadow set that replaces the active set
-// at push_group_start, once the emit in flight has read its last pair. The first beat
-// leaves DW_LATENCY = 4 cycles after the emitting push.
+// Every push shifts a column in at the right. After a push with push_emit the 4 pairs
+// are read in the next 4 cycles: pair 0 from the window, pairs 1 to 3 from a copy,
+// because later pushes may shift the window. The left column is copied with the emit,
+// the other two while the window still holds the emit's columns, so no push may
+// follow an emit in the next cycle. Weights
+// load into a shadow set that replaces the active set at push_group_start, once the
+// emit in flight has read its last pair. The first beat leaves DW_LATENCY = 4 cycles
+// after the emitting push.
 module dw_conv #(
   parameter int TAG_BITS   = 16,
   parameter int DW_LATENCY = 4
@@ -88,19 +90,26 @@ module dw_conv #(
     end
   end
 
-  // Emit copy of pairs 1 to 3, shifted down a pair after each read from it
-  logic [47:0] snapshot [3][3];
+  // Emit copy, shifted down a pair after each read from it. The left column
+  // takes pairs 1 to 3 with the emit, so only pair 0 of the window's left column
+  // is ever read. The other two take pairs 1 and 2 while pair 0 is read and
+  // pair 3 while pair 1 is read, the last cycle before a push can shift them.
+  logic [47:0] snapshot_left [3];
+  logic [31:0] snapshot [3][1:2];
 
   always_ff @(posedge clk) begin
-    if (emit) begin
-      for (int row = 0; row < 3; row++) begin
-        snapshot[row][0] <= window[row][1][63:16];
-        snapshot[row][1] <= window[row][2][63:16];
-        snapshot[row][2] <= push_column[row][63:16];
+    for (int row = 0; row < 3; row++) begin
+      if (emit) begin
+        snapshot_left[row] <= window[row][1][63:16];
+      end else if (read_active && read_pair != 2'd0) begin
+        snapshot_left[row] <= snapshot_left[row] >> 16;
       end
-    end else if (read_active && (read_pair != 2'd0)) begin
-      for (int row = 0; row < 3; row++) begin
-        for (int column = 0; column < 3; column++) begin
+      for (int column = 1; column < 3; column++) begin
+        if (read_active && read_pair == 2'd0) begin
+          snapshot[row][column] <= window[row][column][47:16];
+        end else if (read_active && read_pair == 2'd1) begin
+          snapshot[row][column] <= {window[row][column][63:48], snapshot[row][column][31:16]};
+        end else if (read_active && read_pair == 2'd2) begin
           snapshot[row][column] <= snapshot[row][column] >> 16;
         end
       end
@@ -147,6 +156,8 @@ module dw_conv #(
         for (int column = 0; column < 3; column++) begin
           if (read_pair == 2'd0) begin
             feature[lane][3*row+column] = window[row][column][8*lane +: 8];
+          end else if (column == 0) begin
+            feature[lane][3*row+column] = snapshot_left[row][8*lane +: 8];
           end else begin
             feature[lane][3*row+column] = snapshot[row][column][8*lane +: 8];
           end
@@ -274,6 +285,9 @@ module dw_conv #(
   // Interface rules
   emit_spacing_a: assert property (@(posedge clk) !(emit && reads_remain))
     else $error("dw_conv: push_emit less than 4 cycles after the previous emit");
+
+  push_after_emit_a: assert property (@(posedge clk) !(push_valid && read_active && read_pair == 2'd0))
+    else $error("dw_conv: push in the cycle after an emit");
 
   // A switch can wait up to 3 cycles for the emit in flight, and a load in that time
   // would change the shadow set before it is copied, so it is not allowed.

@@ -1,4 +1,4 @@
-// Feature input: port registers, an 8-entry FIFO and a head register.
+// Feature input: port registers, a 4-entry FIFO and a head register.
 // After start we drop beats until one carries the first-beat flag, then keep
 // every beat. The head beat is offered to row_sched when its node and row
 // equal the expected ones, and dropped with an err_tag pulse when they do not.
@@ -25,7 +25,7 @@ module fin_rx (
   output logic        err_tag
 );
 
-  localparam int unsigned DEPTH = 8;
+  localparam int unsigned DEPTH = 4;
   localparam int unsigned POINTER_BITS = $clog2(DEPTH);
   localparam logic [POINTER_BITS:0] FIFO_FULL = DEPTH[POINTER_BITS:0];
 

@@ -1,12 +1,13 @@
 // Partial-sum store of the pointwise array. Six two-port macros side by side
 // hold one word of eight 24-bit sums. A request reads its word on port A, adds
 // the lane sums that arrive two cycles later and writes the result back on
-// port B one cycle after that. A first request adds to zero without a read, a
-// last one hands the result on instead of writing it, and a request to a word
-// whose write is still in flight takes the sum from the pipeline.
+// port B one cycle after that. A first request adds to zero without a read and
+// a last one hands the result on, with its word address, instead of writing
+// it. Where requests to one word can follow within three cycles, a request to
+// a word whose write is still in flight takes the sum from the pipeline.
 module psum_buf #(
   parameter int unsigned LANES = 8,
-  // Requests to one word are at least this many cycles apart (4 or more turns the forwarding check on)
+  // Requests to one word are at least this many cycles apart (4 or more leaves out forwarding and checks that)
   parameter int unsigned MIN_REREAD = 1
 ) (
   input  logic                    clk,
@@ -20,6 +21,7 @@ module psum_buf #(
 
   output logic                    sum_valid,
   output logic [LANES-1:0][23:0]  sum_data,
+  output logic [7:0]              sum_addr,
 
   input  logic                    test_mode,
   input  logic                    bist_en,
@@ -46,43 +48,15 @@ module psum_buf #(
   logic           read_first;
   logic           read_last;
   logic [7:0]     read_addr;
-  source_t        read_source;
 
   logic           add_valid;
   logic           add_first;
   logic           add_last;
   logic [7:0]     add_addr;
-  source_t        add_source;
 
   logic           write_valid;
   logic           write_last;
   logic [7:0]     write_addr;
-
-  // Forwarding
-  // The macros have no collision logic, so a word whose write has not yet
-  // happened is taken from the sum register or its two delayed copies.
-  logic           hit_read;
-  logic           hit_add;
-  logic           hit_write;
-  logic           forward;
-  source_t        source;
-
-  assign hit_read = read_valid && !read_last && read_addr == req_addr;
-  assign hit_add = add_valid && !add_last && add_addr == req_addr;
-  assign hit_write = write_valid && !write_last && write_addr == req_addr;
-  assign forward = req_valid && !req_first && (hit_read || hit_add || hit_write);
-
-  always_comb begin
-    if (hit_read) begin
-      source = SOURCE_SUM;
-    end else if (hit_add) begin
-      source = SOURCE_LAST;
-    end else if (hit_write) begin
-      source = SOURCE_OLDER;
-    end else begin
-      source = SOURCE_MACRO;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,14 +74,26 @@ module psum_buf #(
     read_first <= req_first;
     read_last <= req_last;
     read_addr <= req_addr;
-    read_source <= source;
     add_first <= read_first;
     add_last <= read_last;
     add_addr <= read_addr;
-    add_source <= read_source;
     write_last <= add_last;
     write_addr <= add_addr;
   end
+
+  // Words in flight
+  // The macros have no collision logic, so a word requested again before its
+  // write has happened must come from the pipeline.
+  logic           hit_read;
+  logic           hit_add;
+  logic           hit_write;
+  logic           reread;
+  logic           forward;
+
+  assign hit_read = read_valid && !read_last && read_addr == req_addr;
+  assign hit_add = add_valid && !add_last && add_addr == req_addr;
+  assign hit_write = write_valid && !write_last && write_addr == req_addr;
+  assign reread = req_valid && !req_first && (hit_read || hit_add || hit_write);
 
   // Macros
   logic                  macro_read;
@@ -143,26 +129,89 @@ module psum_buf #(
 
   assign bist_err = |macro_bist_err;
 
-  // Add
-  logic [LANES-1:0][23:0] sum_last;
-  logic [LANES-1:0][23:0] sum_older;
+  // Add operand
   logic [LANES-1:0][23:0] operand;
-  logic                   sum_clk;
-  logic                   last_clk;
-  logic                   older_clk;
-  logic                   last_loaded;
 
-  always_comb begin
-    case (add_source)
-      SOURCE_SUM: operand = sum_data;
-      SOURCE_LAST: operand = sum_last;
-      SOURCE_OLDER: operand = sum_older;
-      default: operand = read_word;
-    endcase
-    if (add_first) begin
-      operand = '0;
+  if (MIN_REREAD < 4) begin : g_forward
+    source_t                source;
+    source_t                read_source;
+    source_t                add_source;
+    logic [LANES-1:0][23:0] sum_last;
+    logic [LANES-1:0][23:0] sum_older;
+    logic                   last_clk;
+    logic                   older_clk;
+    logic                   last_loaded;
+
+    assign forward = reread;
+
+    always_comb begin
+      if (hit_read) begin
+        source = SOURCE_SUM;
+      end else if (hit_add) begin
+        source = SOURCE_LAST;
+      end else if (hit_write) begin
+        source = SOURCE_OLDER;
+      end else begin
+        source = SOURCE_MACRO;
+      end
     end
+
+    always_ff @(posedge clk) begin
+      read_source <= source;
+      add_source <= read_source;
+    end
+
+    always_comb begin
+      case (add_source)
+        SOURCE_SUM: operand = sum_data;
+        SOURCE_LAST: operand = sum_last;
+        SOURCE_OLDER: operand = sum_older;
+        default: operand = read_word;
+      endcase
+      if (add_first) begin
+        operand = '0;
+      end
+    end
+
+    // Delayed sums
+    // Each copy only moves when its source took a new sum in the cycle before,
+    // which is all that forwarding from two and three requests back needs.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_loaded <= 1'b0;
+      end else begin
+        last_loaded <= write_valid;
+      end
+    end
+
+    clock_gate u_last_gate (
+      .clk         (clk),
+      .enable      (write_valid),
+      .test_enable (test_mode),
+      .gated_clk   (last_clk)
+    );
+
+    clock_gate u_older_gate (
+      .clk         (clk),
+      .enable      (last_loaded),
+      .test_enable (test_mode),
+      .gated_clk   (older_clk)
+    );
+
+    always_ff @(posedge last_clk) begin
+      sum_last <= sum_data;
+    end
+
+    always_ff @(posedge older_clk) begin
+      sum_older <= sum_last;
+    end
+  end else begin : g_macro_only
+    assign forward = 1'b0;
+    assign operand = add_first ? '0 : read_word;
   end
+
+  // Add
+  logic sum_clk;
 
   clock_gate u_sum_gate (
     .clk         (clk),
@@ -177,40 +226,8 @@ module psum_buf #(
     end
   end
 
-  // Delayed sums for forwarding
-  // Each copy only moves when its source took a new sum in the cycle before,
-  // which is all that forwarding from two and three requests back needs.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_loaded <= 1'b0;
-    end else begin
-      last_loaded <= write_valid;
-    end
-  end
-
-  clock_gate u_last_gate (
-    .clk         (clk),
-    .enable      (write_valid),
-    .test_enable (test_mode),
-    .gated_clk   (last_clk)
-  );
-
-  clock_gate u_older_gate (
-    .clk         (clk),
-    .enable      (last_loaded),
-    .test_enable (test_mode),
-    .gated_clk   (older_clk)
-  );
-
-  always_ff @(posedge last_clk) begin
-    sum_last <= sum_data;
-  end
-
-  always_ff @(posedge older_clk) begin
-    sum_older <= sum_last;
-  end
-
   assign sum_valid = write_valid && write_last;
+  assign sum_addr = write_addr;
 
   // Checks
   // One request a cycle reaches each port, so a port is used twice only if
@@ -221,9 +238,9 @@ module psum_buf #(
   same_word : assert property (@(posedge clk) disable iff (!rst_n) !(macro_read && macro_write && req_addr == write_addr))
     else $error("psum_buf: ports A and B address word %0d in one cycle", req_addr);
 
-  if (MIN_REREAD >= 4) begin : g_no_forward
-    no_forward : assert property (@(posedge clk) disable iff (!rst_n) !forward)
-      else $error("psum_buf: word %0d read again within %0d cycles", req_addr, MIN_REREAD);
+  if (MIN_REREAD >= 4) begin : g_no_reread
+    no_reread : assert property (@(posedge clk) disable iff (!rst_n) !reread)
+      else $error("psum_buf: word %0d read again within three cycles", req_addr);
   end
 
 endmodule

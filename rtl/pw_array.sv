@@ -73,16 +73,25 @@ module pw_array
   } tile_t;
 
   typedef struct packed {
-    logic       first;
-    logic       last;
-    logic       half;
-    logic [2:0] og;
-    logic [3:0] pixel;
+    logic       start;
+    logic       row_last;
+  } pixel_flags_t;
+
+  typedef struct packed {
+    logic         first;
+    logic         last;
+    logic         half;
+    logic [2:0]   og;
+    logic [3:0]   pixel;
+    pixel_flags_t flags;
+  } token_t;
+
+  typedef struct packed {
     logic [2:0] node;
     logic [5:0] row;
     logic [1:0] index;
-    logic       row_last;
-  } token_t;
+    logic [2:0] og;
+  } out_tile_t;
 
   // Input register
   logic        in_valid;
@@ -224,6 +233,9 @@ module pw_array
 
   logic       fetch_valid;
   logic [3:0] fetch_count;
+  logic       fetch_buffer;
+  logic       fetch_half;
+  logic [2:0] fetch_og;
   tile_t      fetch_tile;
 
   for (genvar b = 0; b < 2; b++) begin : g_open
@@ -231,6 +243,16 @@ module pw_array
   end
 
   assign launch_block = block_tag[launch_sel];
+
+  // The tile being fetched reads its block fields from block_tag. A buffer
+  // takes no beat, and so no new tag, before its og 7 tile starts, and that
+  // tile has been fetched by then.
+  always_comb begin
+    fetch_tile.buffer = fetch_buffer;
+    fetch_tile.half = fetch_half;
+    fetch_tile.og = fetch_og;
+    fetch_tile.block = block_tag[fetch_buffer];
+  end
   assign needs_room = fetch_tile.block.ig == 2'd3 && fetch_tile.block.node >= 3'(NODE_P3_OUT);
 
   // Output tiles of the pooled nodes (3 to 6) are issued only in even cycles.
@@ -294,7 +316,9 @@ module pw_array
 
   always_ff @(posedge clk) begin
     if (launch) begin
-      fetch_tile <= launch_tile;
+      fetch_buffer <= launch_tile.buffer;
+      fetch_half <= launch_tile.half;
+      fetch_og <= launch_tile.og;
     end
     if (fetch_last) begin
       out_issue_words <= fetch_tile.block.pixels;
@@ -431,16 +455,22 @@ module pw_array
     token_next.half = compute_tile.half;
     token_next.og = compute_tile.og;
     token_next.pixel = compute_count;
-    token_next.node = compute_tile.block.node;
-    token_next.row = compute_tile.block.row;
-    token_next.index = compute_tile.block.index;
-    token_next.row_last = compute_tile.block.row_last && compute_tile.og == 3'd7
-                          && compute_count == 4'(compute_tile.block.pixels - 5'd1);
+    token_next.flags.start = tile_load;
+    token_next.flags.row_last = compute_tile.block.row_last && compute_tile.og == 3'd7
+                                && compute_count == 4'(compute_tile.block.pixels - 5'd1);
   end
 
   // Token pipeline, one stage per cycle behind the pixel select
-  logic [4:1] token_valid;
-  token_t [4:1] token;
+  // Only the first stage carries the partial-sum address, and psum_buf hands
+  // the pixel back with the sum. The tile's node and output fields are copied
+  // from compute_tile at stages 3 and 7 of its first pixel, which is safe
+  // because tiles start at least 16 cycles apart.
+  logic [4:1]         token_valid;
+  token_t             token;
+  pixel_flags_t [4:2] pixel_flags;
+  logic [7:5]         tile_start;
+  logic [2:0]         sum_node;
+  out_tile_t          out_tile;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -451,9 +481,24 @@ module pw_array
   end
 
   always_ff @(posedge clk) begin
-    token[1] <= token_next;
-    for (int stage = 2; stage <= 4; stage++) begin
-      token[stage] <= token[stage-1];
+    token <= token_next;
+    pixel_flags[2] <= token.flags;
+    pixel_flags[3] <= pixel_flags[2];
+    pixel_flags[4] <= pixel_flags[3];
+    tile_start[5] <= pixel_flags[4].start;
+    tile_start[6] <= tile_start[5];
+    tile_start[7] <= tile_start[6];
+  end
+
+  always_ff @(posedge clk) begin
+    if (pixel_flags[3].start) begin
+      sum_node <= compute_tile.block.node;
+    end
+    if (tile_start[7]) begin
+      out_tile.node <= compute_tile.block.node;
+      out_tile.row <= compute_tile.block.row;
+      out_tile.index <= compute_tile.block.index;
+      out_tile.og <= compute_tile.og;
     end
   end
 
@@ -483,6 +528,7 @@ module pw_array
   // Partial sums
   logic                    sum_valid;
   logic [PW_OUT-1:0][23:0] sum_data;
+  logic [7:0]              sum_addr;
 
   psum_buf #(
     .LANES      (PW_OUT),
@@ -491,12 +537,13 @@ module pw_array
     .clk       (clk),
     .rst_n     (rst_n),
     .req_valid (token_valid[1]),
-    .req_first (token[1].first),
-    .req_last  (token[1].last),
-    .req_addr  ({token[1].half, token[1].og, token[1].pixel}),
+    .req_first (token.first),
+    .req_last  (token.last),
+    .req_addr  ({token.half, token.og, token.pixel}),
     .add_data  (lane_add),
     .sum_valid (sum_valid),
     .sum_data  (sum_data),
+    .sum_addr  (sum_addr),
     .test_mode (test_mode),
     .bist_en   (bist_en),
     .bist_men  (bist_men),
@@ -571,15 +618,14 @@ module pw_array
   end
 
   // Requantization
-  localparam int unsigned TAG_BITS = 19;
+  localparam int unsigned TAG_BITS = 5;
 
   logic [TAG_BITS-1:0]    requant_in_tag;
   logic [TAG_BITS-1:0]    requant_out_tag;
   logic [PW_OUT-1:0][7:0] requant_data;
   logic                   requant_busy;
 
-  assign requant_in_tag = {token[4].node, token[4].row, token[4].index, token[4].pixel, token[4].og,
-                           token[4].row_last};
+  assign requant_in_tag = {sum_addr[3:0], pixel_flags[4].row_last};
 
   requant #(
     .LANES    (PW_OUT),
@@ -590,8 +636,8 @@ module pw_array
     .in_valid  (sum_valid),
     .in_sum    (sum_data),
     .in_bias   (bias),
-    .in_scale  (scale[token[4].node]),
-    .in_shift  (shift[token[4].node]),
+    .in_scale  (scale[sum_node]),
+    .in_shift  (shift[sum_node]),
     .in_tag    (requant_in_tag),
     .out_valid (out_valid),
     .out_data  (requant_data),
@@ -600,7 +646,11 @@ module pw_array
   );
 
   assign out_data = requant_data;
-  assign {out_node, out_row, out_pixel, out_og, out_row_last} = requant_out_tag;
+  assign out_node = out_tile.node;
+  assign out_row = out_tile.row;
+  assign out_pixel = {out_tile.index, requant_out_tag[4:1]};
+  assign out_og = out_tile.og;
+  assign out_row_last = requant_out_tag[0];
 
   // Idle
   assign array_idle = !in_valid && !filling && full == 2'b00 && !fetch_valid && !wait_valid
@@ -615,7 +665,7 @@ module pw_array
     else $error("pw_array: tile taken over without its last weight word");
 
   bias_late : assert property (@(posedge clk) disable iff (!rst_n)
-                               !(sum_valid && token[4].pixel == 4'd0) || $past(bias_valid_2 && bias_high_2))
+                               !(sum_valid && sum_addr[3:0] == 4'd0) || $past(bias_valid_2 && bias_high_2))
     else $error("pw_array: output tile without its bias");
 
   block_reread : assert property (@(posedge clk) disable iff (!rst_n)
@@ -631,8 +681,12 @@ module pw_array
                                         !(out_issue && wait_tile.block.node >= 3'(NODE_P3_OUT)) || $past(out_room))
     else $error("pw_array: output tile issued without room");
 
+  tile_overlap : assert property (@(posedge clk) disable iff (!rst_n)
+                                  !(wait_valid && compute_valid && compute_count != 4'd15))
+    else $error("pw_array: tile started before the previous one ran its 16 cycles");
+
   sum_tag : assert property (@(posedge clk) disable iff (!rst_n)
-                             sum_valid == (token_valid[4] && token[4].last))
+                             sum_valid == (token_valid[4] && $past(token.last, 3)))
     else $error("pw_array: partial-sum result out of step with its tag");
 
 endmodule

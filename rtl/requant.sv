@@ -2,7 +2,8 @@
 // first stage adds the bias, the second multiplies it by the low and the high
 // byte of the node's scale, the third adds the two products and the rounding
 // constant, and the fourth shifts and saturates to INT8. A tag travels with
-// each word.
+// each word. The widths follow from the largest partial sum, 2^20 in
+// magnitude, so only the low 22 bits of the 24-bit sum are used.
 module requant #(
   parameter int unsigned LANES = 8,
   parameter int unsigned TAG_BITS = 19
@@ -23,22 +24,29 @@ module requant #(
   output logic                     busy
 );
 
-  logic                   biased_valid;
-  logic signed [24:0]     biased [LANES];
-  logic [15:0]            biased_scale;
-  logic [4:0]             biased_shift;
-  logic [TAG_BITS-1:0]    biased_tag;
+  // Sum plus bias lies within -(2^20 + 2^15) and 2^20 + 2^15 - 1, each
+  // partial product within 2^29 and the scaled value with its rounding
+  // constant within 2^37, so 22, 30 and 38 bits hold them without wrapping.
+  localparam int unsigned SUM_BITS = 22;
+  localparam int unsigned PRODUCT_BITS = 30;
+  localparam int unsigned SCALED_BITS = 38;
 
-  logic                   product_valid;
-  logic signed [33:0]     product_low [LANES];
-  logic signed [33:0]     product_high [LANES];
-  logic [4:0]             product_shift;
-  logic [TAG_BITS-1:0]    product_tag;
+  logic                            biased_valid;
+  logic signed [SUM_BITS-1:0]      biased [LANES];
+  logic [15:0]                     biased_scale;
+  logic [4:0]                      biased_shift;
+  logic [TAG_BITS-1:0]             biased_tag;
 
-  logic                   scaled_valid;
-  logic signed [41:0]     scaled [LANES];
-  logic [4:0]             scaled_shift;
-  logic [TAG_BITS-1:0]    scaled_tag;
+  logic                            product_valid;
+  logic signed [PRODUCT_BITS-1:0]  product_low [LANES];
+  logic signed [PRODUCT_BITS-1:0]  product_high [LANES];
+  logic [4:0]                      product_shift;
+  logic [TAG_BITS-1:0]             product_tag;
+
+  logic                            scaled_valid;
+  logic signed [SCALED_BITS-1:0]   scaled [LANES];
+  logic [4:0]                      scaled_shift;
+  logic [TAG_BITS-1:0]             scaled_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,7 +65,7 @@ module requant #(
   // Bias
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      biased[lane] <= 25'($signed(in_sum[lane])) + 25'($signed(in_bias[lane]));
+      biased[lane] <= $signed(in_sum[lane][SUM_BITS-1:0]) + SUM_BITS'($signed(in_bias[lane]));
     end
     biased_scale <= in_scale;
     biased_shift <= in_shift;
@@ -65,44 +73,58 @@ module requant #(
   end
 
   // Scale, one byte a product
-  // The 25 x 16 multiply with its rounding add missed the period after
+  // The whole multiply with its rounding add missed the period after
   // placement, so the two partial products get a stage of their own.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      product_low[lane] <= biased[lane] * $signed({1'b0, biased_scale[7:0]});
-      product_high[lane] <= biased[lane] * $signed({1'b0, biased_scale[15:8]});
+      product_low[lane] <= PRODUCT_BITS'(biased[lane] * $signed({1'b0, biased_scale[7:0]}));
+      product_high[lane] <= PRODUCT_BITS'(biased[lane] * $signed({1'b0, biased_scale[15:8]}));
     end
     product_shift <= biased_shift;
     product_tag <= biased_tag;
   end
 
   // Sum and rounding constant
+  // Bit sh of a one-hot word, taken one place down, is rnd(sh) with no
+  // decrement in the path.
+  logic [31:0] shift_one_hot;
   logic [30:0] rounding;
 
-  assign rounding = (product_shift == 5'd0) ? 31'd0 : (31'd1 << (product_shift - 5'd1));
+  assign shift_one_hot = 32'd1 << product_shift;
+  assign rounding = shift_one_hot[31:1];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      scaled[lane] <= (42'(product_high[lane]) <<< 8) + 42'(product_low[lane]) + $signed({11'd0, rounding});
+      scaled[lane] <= (SCALED_BITS'(product_high[lane]) <<< 8) + SCALED_BITS'(product_low[lane])
+                      + $signed({7'd0, rounding});
     end
     scaled_shift <= product_shift;
     scaled_tag <= product_tag;
   end
 
   // Shift and saturation
-  logic signed [41:0] shifted [LANES];
+  // Only the low byte of the shifted value is formed. The word saturates when
+  // any bit from sh + 7 upwards differs from the sign, and the mask of those
+  // bit positions is shared by all lanes.
+  logic [SCALED_BITS-1:0]        high_mask;
+  logic signed [SCALED_BITS-1:0] shifted [LANES];
+  logic [LANES-1:0]              overflow;
 
   always_comb begin
+    for (int bit_index = 0; bit_index < SCALED_BITS; bit_index++) begin
+      high_mask[bit_index] = bit_index >= int'(scaled_shift) + 7;
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       shifted[lane] = scaled[lane] >>> scaled_shift;
+      overflow[lane] = |((scaled[lane] ^ {SCALED_BITS{scaled[lane][SCALED_BITS-1]}}) & high_mask);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (shifted[lane][41:7] == '0 || shifted[lane][41:7] == '1) begin
+      if (!overflow[lane]) begin
         out_data[lane] <= shifted[lane][7:0];
-      end else if (shifted[lane][41]) begin
+      end else if (scaled[lane][SCALED_BITS-1]) begin
         out_data[lane] <= 8'h80;
       end else begin
         out_data[lane] <= 8'h7f;
@@ -112,5 +134,18 @@ module requant #(
   end
 
   assign busy = biased_valid || product_valid || scaled_valid || out_valid;
+
+  // Checks
+  // A sum outside 22 bits would be cut, so its upper bits must repeat the sign.
+  logic [LANES-1:0] sum_wide;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      sum_wide[lane] = in_sum[lane][23:SUM_BITS-1] != '0 && in_sum[lane][23:SUM_BITS-1] != '1;
+    end
+  end
+
+  sum_range : assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && sum_wide != '0))
+    else $error("requant: partial sum beyond 22 bits");
 
 endmodule

@@ -145,20 +145,22 @@ module resampler (
   assign td_place = store_place(out_node, out_row, out_og, out_pixel);
   assign pool_place = store_place(out_node, out_row >> 1, out_og, out_pixel >> 1);
 
-  // Pool pipeline: the read of a pair goes with its even word, the write five
-  // cycles later, so reads and writes of back-to-back pairs take turns.
+  // Pool pipeline: the read of a pair goes with its even word, the write three
+  // cycles later with the read data, so reads and writes of back-to-back pairs
+  // take turns.
   logic        even_valid;
   logic [63:0] even_data;
   logic        even_odd_row;
   place_t      even_place;
   logic [2:0]  even_node;
 
-  logic        pair_valid [2:5];
-  logic        pair_odd_row [2:5];
-  place_t      pair_place [2:5];
-  logic        pair_row_end [2:5];
-  logic [2:0]  pair_node [2:5];
-  logic [63:0] pair_max [2:5];
+  logic        pair_valid [2:3];
+  logic        pair_odd_row [2:3];
+  place_t      pair_place [2:3];
+  logic        pair_row_end [2:3];
+  logic [2:0]  pair_node [2:3];
+  logic [63:0] pair_max [2:3];
+  logic [63:0] pool_word;
 
   function automatic logic [63:0] max8(input logic [63:0] a, input logic [63:0] b);
     logic [63:0] result;
@@ -171,15 +173,12 @@ module resampler (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       even_valid <= 1'b0;
-      for (int stage = 2; stage <= 5; stage++) begin
-        pair_valid[stage] <= 1'b0;
-      end
+      pair_valid[2] <= 1'b0;
+      pair_valid[3] <= 1'b0;
     end else begin
       even_valid <= take_pool && pair_first;
       pair_valid[2] <= even_valid && take_pool && !pair_first;
-      for (int stage = 3; stage <= 5; stage++) begin
-        pair_valid[stage] <= pair_valid[stage-1];
-      end
+      pair_valid[3] <= pair_valid[2];
     end
   end
 
@@ -194,16 +193,14 @@ module resampler (
     pair_place[2] <= even_place;
     pair_node[2] <= even_node;
     pair_row_end[2] <= row_end;
-    for (int stage = 3; stage <= 5; stage++) begin
-      pair_odd_row[stage] <= pair_odd_row[stage-1];
-      pair_place[stage] <= pair_place[stage-1];
-      pair_node[stage] <= pair_node[stage-1];
-      pair_row_end[stage] <= pair_row_end[stage-1];
-    end
+    pair_odd_row[3] <= pair_odd_row[2];
+    pair_place[3] <= pair_place[2];
+    pair_node[3] <= pair_node[2];
+    pair_row_end[3] <= pair_row_end[2];
     pair_max[3] <= pair_max[2];
-    pair_max[4] <= pair_odd_row[3] ? max8(pair_max[3], store_rdata[pair_place[3].macro]) : pair_max[3];
-    pair_max[5] <= pair_max[4];
   end
+
+  assign pool_word = pair_odd_row[3] ? max8(pair_max[3], store_rdata[pair_place[3].macro]) : pair_max[3];
 
   // Requests of this cycle
   logic        pool_read;
@@ -214,7 +211,7 @@ module resampler (
   place_t      load_place;
 
   assign pool_read = take_pool && pair_first && out_row[0];
-  assign pool_write = pair_valid[5];
+  assign pool_write = pair_valid[3];
 
   always_comb begin
     array_use = '0;
@@ -225,7 +222,7 @@ module resampler (
       array_use[pool_place.macro] = 1'b1;
     end
     if (pool_write) begin
-      array_use[pair_place[5].macro] = 1'b1;
+      array_use[pair_place[3].macro] = 1'b1;
     end
   end
 
@@ -278,10 +275,10 @@ module resampler (
       end else if (pool_read && pool_place.macro == 2'(macro)) begin
         store_we[macro] <= 1'b0;
         store_addr[macro] <= pool_place.addr;
-      end else if (pool_write && pair_place[5].macro == 2'(macro)) begin
+      end else if (pool_write && pair_place[3].macro == 2'(macro)) begin
         store_we[macro] <= 1'b1;
-        store_addr[macro] <= pair_place[5].addr;
-        store_wdata[macro] <= pair_max[5];
+        store_addr[macro] <= pair_place[3].addr;
+        store_wdata[macro] <= pool_word;
       end else if (load_grant && load_place.macro == 2'(macro)) begin
         store_we[macro] <= 1'b1;
         store_addr[macro] <= load_place.addr;
@@ -303,12 +300,12 @@ module resampler (
         td_row_done[node] <= take_td && row_end && out_node == 3'(node);
       end
       for (int node = 3; node < 7; node++) begin
-        pool_row_done[node-3] <= pool_write && pair_row_end[5] && pair_node[5] == 3'(node);
+        pool_row_done[node-3] <= pool_write && pair_row_end[3] && pair_node[3] == 3'(node);
       end
     end
   end
 
-  assign idle = !out_valid && !even_valid && !pair_valid[2] && !pair_valid[3] && !pair_valid[4] && !pair_valid[5];
+  assign idle = !out_valid && !even_valid && !pair_valid[2] && !pair_valid[3];
 
   // Checks
   // The td and pool words of one burst go to different macros or cycles, and
@@ -316,7 +313,7 @@ module resampler (
   logic [1:0] write_macro;
   logic       array_single_ok;
 
-  assign write_macro = pair_place[5].macro;
+  assign write_macro = pair_place[3].macro;
   assign array_single_ok = !(take_td && pool_read && td_place.macro == pool_place.macro)
                            && !(take_td && pool_write && td_place.macro == write_macro)
                            && !(pool_read && pool_write && pool_place.macro == write_macro);

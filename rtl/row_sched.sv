@@ -57,6 +57,8 @@ module row_sched
 );
 
   localparam int FIFO_DEPTH = 8;
+  // Seam words 416 to 431 of the small window macros, two a group
+  localparam logic [4:0] SEAM_BASE = 5'b11010;
   localparam int TAG_BITS = 23;
 
   // Node geometry
@@ -498,7 +500,6 @@ module row_sched
   logic [1:0]  fire_macro [1:3];
   logic        fire_direct [1:3];
   logic        fire_stored [1:3];
-  logic [26:0] fire_params [1:3];
   logic        x1_valid [1:3];
   logic        x1_unit [1:3];
   logic [1:0]  x1_macro [1:3];
@@ -528,7 +529,6 @@ module row_sched
     fire_macro[1] <= read_macro;
     fire_direct[1] <= f_direct;
     fire_stored[1] <= f_stored_x0;
-    fire_params[1] <= {f_fs, f_w2, f_w1, f_w0};
     x1_unit[1] <= f_unit;
     x1_macro[1] <= read_macro;
     for (int stage = 2; stage <= 3; stage++) begin
@@ -537,7 +537,6 @@ module row_sched
       fire_macro[stage] <= fire_macro[stage-1];
       fire_direct[stage] <= fire_direct[stage-1];
       fire_stored[stage] <= fire_stored[stage-1];
-      fire_params[stage] <= fire_params[stage-1];
       x1_unit[stage] <= x1_unit[stage-1];
       x1_macro[stage] <= x1_macro[stage-1];
     end
@@ -550,6 +549,8 @@ module row_sched
   end
 
   // Two fusion units taking steps in turn
+  // The weights go to the units straight from the job registers: the next
+  // job's parameter word lands at least 3 cycles after the last fire of a job.
   logic [1:0]       fusion_in_valid;
   logic [63:0]      fusion_x0 [2];
   logic [63:0]      fusion_x1 [2];
@@ -576,10 +577,10 @@ module row_sched
       .in_x0     (fusion_x0[unit]),
       .in_x1     (fusion_x1[unit]),
       .in_x2     (fusion_x2),
-      .w0        (fire_params[3][7:0]),
-      .w1        (fire_params[3][15:8]),
-      .w2        (fire_params[3][23:16]),
-      .fs        (fire_params[3][26:24]),
+      .w0        (f_w0),
+      .w1        (f_w1),
+      .w2        (f_w2),
+      .fs        (f_fs),
       .in_tag    (fire_direct[3]),
       .out_valid (fusion_out_valid[unit]),
       .out_fused (fusion_out_word[unit]),
@@ -762,6 +763,7 @@ module row_sched
   logic       e_inside;
   logic       e_edge;
   logic       e_back;
+  logic       e_seam_column;
 
   assign e_group_last = e_c == e_end_column;
   assign e_job_last = e_group_last && e_g == 3'd7 && e_k == e_last_segment;
@@ -831,6 +833,7 @@ module row_sched
       e_inside <= e_c < e_width;
       e_edge <= e_c == e_width;
       e_back <= e_c >= 7'd2;
+      e_seam_column <= e_k != e_last_segment && e_c >= e_end_column - 7'd1;
     end
   end
 
@@ -841,8 +844,17 @@ module row_sched
   logic [6:0] e_write_column;
   logic [63:0] e_write_word;
   logic [63:0] write_back [3];
-  logic [63:0] seam_old [8];
-  logic [63:0] seam_new [8];
+  logic [63:0] seam_old;
+  logic [63:0] seam_new;
+  logic       seam_store;
+  logic       seam_fetch_step;
+  logic       seam_fetch;
+  logic       seam_may_fetch;
+  logic       seam_bank;
+  logic [8:0] seam_addr;
+  logic       seam_new_due;
+  logic [1:0][63:0] big_rdata;
+  logic [1:0][63:0] small_rdata;
   logic       e_top_bank;
 
   assign e_top_bank = e_job[0];
@@ -878,13 +890,32 @@ module row_sched
 
   assign e_pop = e_active && e_fused && ((e_p == 2'd1 && e_first && e_k == 2'd0) || (e_p == 2'd2 && e_inside));
 
+  // Seam in the window macros
+  // The last two fused columns of a group (c = 16k+15 and 16k+16) go to free
+  // words of the middle bank's small macro in p3 of their steps, when that bank
+  // is idle. The next group's pair is read in p0 and p1 of the group's last
+  // step, which reads nothing from the window, and held until its first step.
+  assign seam_bank = !e_top_bank;
+  assign seam_store = e_active && e_p == 2'd3 && e_seam_column;
+  assign seam_fetch_step = e_group_last && ((e_g == 3'd7) ? e_k != e_last_segment : e_k != 2'd0);
+  assign seam_fetch = e_active && seam_fetch_step && ((e_p == 2'd0 && e_go) || e_p == 2'd1);
+  assign seam_may_fetch = e_active && seam_fetch_step && (e_p == 2'd0 || e_p == 2'd1);
+
+  always_comb begin
+    if (seam_store) begin
+      seam_addr = {SEAM_BASE, e_g, e_group_last};
+    end else begin
+      seam_addr = {SEAM_BASE, e_g + 3'd1, e_p[0]};
+    end
+  end
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_window_use
     logic bank_used;
     logic bank_may_read;
     logic bank_may_use;
     assign bank_used = (e_read && (e_top_rows || 1'(bank) != e_top_bank)) || (e_write && 1'(bank) == e_top_bank);
     assign e_use_big[bank] = bank_used && e_big;
-    assign e_use_small[bank] = bank_used && !e_big;
+    assign e_use_small[bank] = (bank_used && !e_big) || ((seam_store || seam_fetch) && 1'(bank) == seam_bank);
     // A first step's p0 read depends on the step starting; the row-0 writer
     // keeps off that cycle either way, so it does not wait on the start condition.
     assign bank_may_read = e_active && ((e_p == 2'd0 && e_first && e_k != 2'd0) || (e_p == 2'd1 && e_first)
@@ -892,7 +923,7 @@ module row_sched
     assign bank_may_use = (bank_may_read && (e_top_rows || 1'(bank) != e_top_bank))
                           || (e_write && 1'(bank) == e_top_bank);
     assign e_block_big[bank] = bank_may_use && e_big;
-    assign e_block_small[bank] = bank_may_use && !e_big;
+    assign e_block_small[bank] = (bank_may_use && !e_big) || ((seam_store || seam_may_fetch) && 1'(bank) == seam_bank);
   end
 
   // Write-back registers: fused column c in [0], c-1 in [1], c-2 in [2]
@@ -903,17 +934,31 @@ module row_sched
         write_back[1] <= write_back[0];
         write_back[2] <= write_back[1];
       end else begin
-        write_back[0] <= seam_new[e_g];
-        write_back[1] <= seam_old[e_g];
+        write_back[0] <= seam_new;
+        write_back[1] <= seam_old;
       end
     end else if (e_active && e_p == 2'd2) begin
       write_back[0] <= (e_fused && e_inside) ? head_word : 64'd0;
       write_back[1] <= write_back[0];
       write_back[2] <= write_back[1];
     end
-    if (e_active && e_p == 2'd3 && e_group_last && e_k != e_last_segment) begin
-      seam_new[e_g] <= write_back[0];
-      seam_old[e_g] <= write_back[1];
+  end
+
+  // Seam words arrive three cycles after their reads in p0 and p1.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seam_new_due <= 1'b0;
+    end else begin
+      seam_new_due <= e_active && e_p == 2'd3 && seam_fetch_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e_active && e_p == 2'd3 && seam_fetch_step) begin
+      seam_old <= small_rdata[seam_bank];
+    end
+    if (seam_new_due) begin
+      seam_new <= small_rdata[seam_bank];
     end
   end
 
@@ -923,19 +968,14 @@ module row_sched
   logic        halo_rows;
   logic [63:0] halo_bottom;
   logic        pre_push;
-  logic        pre_top;
-  logic        pre_big;
-  logic        pre_bank;
-  logic [63:0] pre_bottom;
   logic        emit_stage;
   logic        emit_push;
   logic        emit_rows;
   logic        emit_top;
   logic        emit_big;
   logic        emit_bank;
-  logic [63:0] emit_bottom [2];
-  logic [3:0]  emit_ds [2];
-  logic [TAG_BITS-1:0] emit_tag [2];
+  logic [3:0]  emit_ds;
+  logic [TAG_BITS-1:0] emit_tag;
   logic [TAG_BITS-1:0] e_tag;
   logic [4:0]  e_pixels;
 
@@ -944,7 +984,7 @@ module row_sched
                   e_g[0] && e_group_last, e_g[0], 4'(e_c - 7'd1)};
   assign halo_push = e_active && e_p == 2'd3 && e_first;
   assign halo_rows = e_k != 2'd0;
-  assign halo_bottom = (e_k != 2'd0) ? seam_old[e_g] : 64'd0;
+  assign halo_bottom = (e_k != 2'd0) ? write_back[2] : 64'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -958,31 +998,22 @@ module row_sched
     end
   end
 
+  // The second push (p0) takes the job constants and its bottom word straight
+  // from the emit side, and the emit (p1) its bottom word, because the
+  // write-back registers do not shift in p3 and p0 and a job never ends at the
+  // step of its second push.
   always_ff @(posedge clk) begin
-    if (halo_push) begin
-      pre_top <= e_top_rows;
-      pre_big <= e_big;
-      pre_bank <= e_top_bank;
-      pre_bottom <= (e_k != 2'd0) ? seam_new[e_g] : write_back[1];
-    end
     if (e_active && e_p == 2'd3) begin
       emit_rows <= e_inside;
       emit_top <= e_top_rows;
       emit_big <= e_big;
       emit_bank <= e_top_bank;
-      emit_bottom[0] <= write_back[0];
-      emit_ds[0] <= e_ds;
-      emit_tag[0] <= e_tag;
+      emit_ds <= e_ds;
+      emit_tag <= e_tag;
     end
-    emit_bottom[1] <= emit_bottom[0];
-    emit_ds[1] <= emit_ds[0];
-    emit_tag[1] <= emit_tag[0];
   end
 
   // Window read data of the top and middle rows
-  logic [1:0][63:0] big_rdata;
-  logic [1:0][63:0] small_rdata;
-
   function automatic logic [63:0] bank_word(input logic big, input logic bank,
                                             input logic [1:0][63:0] big_words,
                                             input logic [1:0][63:0] small_words);
@@ -1002,8 +1033,8 @@ module row_sched
     push_valid = halo_push || pre_push || emit_push;
     push_emit = emit_push;
     push_group_start = halo_push;
-    push_ds = emit_ds[1];
-    push_tag = emit_tag[1];
+    push_ds = emit_ds;
+    push_tag = emit_tag;
     push_top = '0;
     push_mid = '0;
     push_bottom = '0;
@@ -1014,15 +1045,15 @@ module row_sched
       end
       push_bottom = halo_bottom;
     end else if (pre_push) begin
-      push_top = pre_top ? bank_word(pre_big, pre_bank, big_rdata, small_rdata) : 64'd0;
-      push_mid = bank_word(pre_big, !pre_bank, big_rdata, small_rdata);
-      push_bottom = pre_bottom;
+      push_top = e_top_rows ? bank_word(e_big, e_top_bank, big_rdata, small_rdata) : 64'd0;
+      push_mid = bank_word(e_big, !e_top_bank, big_rdata, small_rdata);
+      push_bottom = write_back[1];
     end else if (emit_push) begin
       if (emit_rows) begin
         push_top = emit_top ? bank_word(emit_big, emit_bank, big_rdata, small_rdata) : 64'd0;
         push_mid = bank_word(emit_big, !emit_bank, big_rdata, small_rdata);
       end
-      push_bottom = emit_bottom[1];
+      push_bottom = write_back[0];
     end
   end
 
@@ -1302,13 +1333,16 @@ module row_sched
 
   // Window macro requests and the eight line-buffer macros
   logic [1:0]       big_en;
-  logic [1:0]       big_we;
-  logic [1:0][9:0]  big_addr;
-  logic [1:0][63:0] big_wdata;
   logic [1:0]       small_en;
-  logic [1:0]       small_we;
-  logic [1:0][8:0]  small_addr;
-  logic [1:0][63:0] small_wdata;
+  logic             big0_we;
+  logic [9:0]       big0_addr;
+  logic [63:0]      big0_wdata;
+  logic             small0_we;
+  logic [8:0]       small0_addr;
+  logic [63:0]      small0_wdata;
+  logic             bank1_we;
+  logic [9:0]       bank1_addr;
+  logic [63:0]      bank1_wdata;
   logic [9:0]       e_read_addr;
   logic [9:0]       e_write_addr;
 
@@ -1327,32 +1361,52 @@ module row_sched
     end
   end
 
+  // Bank 0 macros are shared with the row-0 writer, so each has its own request.
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      if (e_big && e_write && 1'(bank) == e_top_bank) begin
-        big_we[bank] <= 1'b1;
-        big_addr[bank] <= e_write_addr;
-        big_wdata[bank] <= e_write_word;
-      end else if (e_big && e_read) begin
-        big_we[bank] <= 1'b0;
-        big_addr[bank] <= e_read_addr;
-      end else begin
-        big_we[bank] <= 1'b1;
-        big_addr[bank] <= direct_addr;
-        big_wdata[bank] <= head_word;
-      end
-      if (!e_big && e_write && 1'(bank) == e_top_bank) begin
-        small_we[bank] <= 1'b1;
-        small_addr[bank] <= e_write_addr[8:0];
-        small_wdata[bank] <= e_write_word;
-      end else if (!e_big && e_read) begin
-        small_we[bank] <= 1'b0;
-        small_addr[bank] <= e_read_addr[8:0];
-      end else begin
-        small_we[bank] <= 1'b1;
-        small_addr[bank] <= direct_addr[8:0];
-        small_wdata[bank] <= head_word;
-      end
+    if (e_big && e_write && !e_top_bank) begin
+      big0_we <= 1'b1;
+      big0_addr <= e_write_addr;
+      big0_wdata <= e_write_word;
+    end else if (e_big && e_read) begin
+      big0_we <= 1'b0;
+      big0_addr <= e_read_addr;
+    end else begin
+      big0_we <= 1'b1;
+      big0_addr <= direct_addr;
+      big0_wdata <= head_word;
+    end
+    if (!e_big && e_write && !e_top_bank) begin
+      small0_we <= 1'b1;
+      small0_addr <= e_write_addr[8:0];
+      small0_wdata <= e_write_word;
+    end else if (!e_big && e_read) begin
+      small0_we <= 1'b0;
+      small0_addr <= e_read_addr[8:0];
+    end else if ((seam_store || seam_fetch) && !seam_bank) begin
+      small0_we <= seam_store;
+      small0_addr <= seam_addr;
+      small0_wdata <= write_back[0];
+    end else begin
+      small0_we <= 1'b1;
+      small0_addr <= direct_addr[8:0];
+      small0_wdata <= head_word;
+    end
+  end
+
+  // Bank 1 serves the emit side and the seam only, never both of its macros in
+  // one cycle, so one request drives both and the enables pick the macro.
+  always_ff @(posedge clk) begin
+    if (e_write && e_top_bank) begin
+      bank1_we <= 1'b1;
+      bank1_addr <= e_write_addr;
+      bank1_wdata <= e_write_word;
+    end else if (e_read) begin
+      bank1_we <= 1'b0;
+      bank1_addr <= e_read_addr;
+    end else if ((seam_store || seam_fetch) && seam_bank) begin
+      bank1_we <= seam_store;
+      bank1_addr <= {1'b0, seam_addr};
+      bank1_wdata <= write_back[0];
     end
   end
 
@@ -1362,9 +1416,9 @@ module row_sched
     sram_sp_1024x64 u_lb_big_sram (
       .clk       (clk),
       .en        (big_en[bank]),
-      .we        (big_we[bank]),
-      .addr      (big_addr[bank]),
-      .wdata     (big_wdata[bank]),
+      .we        ((bank == 0) ? big0_we : bank1_we),
+      .addr      ((bank == 0) ? big0_addr : bank1_addr),
+      .wdata     ((bank == 0) ? big0_wdata : bank1_wdata),
       .rdata     (big_rdata[bank]),
       .bist_en   (bist_en),
       .bist_men  (bist_men),
@@ -1385,9 +1439,9 @@ module row_sched
 
     if (index < 2) begin : g_window
       assign en = small_en[index];
-      assign we = small_we[index];
-      assign addr = small_addr[index];
-      assign wdata = small_wdata[index];
+      assign we = (index == 0) ? small0_we : bank1_we;
+      assign addr = (index == 0) ? small0_addr : bank1_addr[8:0];
+      assign wdata = (index == 0) ? small0_wdata : bank1_wdata;
       assign small_rdata[index] = rdata;
     end else begin : g_store
       assign en = store_en[index-2];
@@ -1426,6 +1480,9 @@ module row_sched
   // A window macro serves the emit side or a row-0 write, never both.
   window_single_access_a: assert property (@(posedge clk) disable iff (!rst_n)
     !(direct_write && (direct_big ? e_use_big[0] : e_use_small[0])));
+
+  bank1_single_macro_a: assert property (@(posedge clk) disable iff (!rst_n)
+    !(big_en[1] && small_en[1]));
 
   // The emit side reads and writes the two banks in different cycles.
   emit_bank_access_a: assert property (@(posedge clk) disable iff (!rst_n)
@@ -1488,6 +1545,9 @@ module row_sched
 
   fifo_bounds_a: assert property (@(posedge clk) disable iff (!rst_n)
     !(fifo_push && fifo_count == 4'(FIFO_DEPTH) && !fifo_pop) && !(fifo_pop && fifo_count == '0));
+  // A fire in stage 1 or 2 would take the next job's weights.
+  fusion_params_held_a: assert property (@(posedge clk) disable iff (!rst_n)
+    !(f_state == F_PARAM && param_done && (fire_valid[1] || fire_valid[2])));
   fusion_one_output_a: assert property (@(posedge clk) disable iff (!rst_n)
     !(fusion_out_valid[0] && fusion_out_valid[1]));
   fin_pop_valid_a: assert property (@(posedge clk) disable iff (!rst_n)

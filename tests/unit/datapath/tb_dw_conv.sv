@@ -168,8 +168,8 @@ module tb_dw_conv;
       if ($urandom % 200 == 0) mode = $urandom % 4;
       reads_remain = (cycle - last_emit >= 1) && (cycle - last_emit <= 3);
 
-      // Push
-      push_valid = ($urandom % 10) < 6;
+      // Push, never in the cycle after an emit
+      push_valid = (($urandom % 10) < 6) && (cycle != last_emit + 1);
       push_emit = push_valid && (cycle - last_emit >= 4) && ($urandom % 2 == 0);
       push_group_start = push_valid && ($urandom % 16 == 0);
       push_top = feature_word(mode == 3 ? $urandom % 3 : mode);

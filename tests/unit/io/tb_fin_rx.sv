@@ -4,7 +4,7 @@
 module tb_fin_rx;
 
   localparam time PERIOD = 7692;
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 4;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;

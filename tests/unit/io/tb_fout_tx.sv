@@ -4,7 +4,8 @@
 module tb_fout_tx;
 
   localparam time PERIOD = 7692;
-  localparam int DEPTH = 32;
+  localparam int DEPTH = 28;
+  localparam int TILE_DEPTH = 4;
   localparam int TILE_GAP = 16;
 
   logic        clk = 1'b0;
@@ -33,6 +34,7 @@ module tb_fout_tx;
   fout_tx u_fout_tx (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (1'b0),
     .out_valid       (out_valid),
     .out_data        (out_data),
     .out_node        (out_node),
@@ -84,6 +86,7 @@ module tb_fout_tx;
   int       words_out = 0;
   int       words_dropped = 0;
   int       fifo_peak = 0;
+  logic     small_tiles = 1'b0;
   int       ready_percent = 50;
   int       ready_percent_list[4] = '{100, 60, 25, 5};
 
@@ -99,14 +102,16 @@ module tb_fout_tx;
     end else begin
       if (array_on && out_room && (cycle - last_issue >= TILE_GAP) && ($urandom_range(0, 99) < 70)) begin
         int       words;
+        int       segment;
         arrival_t word;
-        words = 16 >> $urandom_range(0, 2);
-        word.node = 3'($urandom_range(0, 7));
+        words = small_tiles ? 4 : 16 >> $urandom_range(0, 2);
+        segment = $urandom_range(0, 3);
+        word.node = 3'($urandom_range(small_tiles ? 3 : 0, 7));
         word.row = 6'($urandom());
         word.og = 3'($urandom());
         for (int k = 0; k < words; k++) begin
           word.due = cycle + latency + k;
-          word.pixel = 6'(16 * $urandom_range(0, 3) + k);
+          word.pixel = 6'(16 * segment + k);
           word.last = (k == words - 1) && (word.og == 3'd7);
           arrivals.push_back(word);
         end
@@ -176,8 +181,25 @@ module tb_fout_tx;
   end
 
   // Credit rule: the FIFO never takes a word when full, and out_room is never
-  // high while fewer than 16 entries are unclaimed.
+  // high while fewer than 16 entries are unclaimed. The tile FIFO holds one
+  // tag for every first word of a tile in the FIFO and never overflows.
   int claimed;
+  int tiles_held = 0;
+  int tiles_peak = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tiles_held = 0;
+    end else begin
+      tiles_held += int'(u_fout_tx.tile_write) - int'(u_fout_tx.tile_read);
+      if (tiles_held > tiles_peak) begin
+        tiles_peak = tiles_held;
+      end
+      if (tiles_held > TILE_DEPTH) begin
+        fail($sformatf("tile FIFO holds %0d tags", tiles_held));
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -250,6 +272,19 @@ module tb_fout_tx;
     run_traffic(400);
     drain();
 
+    // Tiles of 4 words of nodes 3 to 7 under a full stall fill the tile FIFO
+    tiles_peak = 0;
+    small_tiles = 1'b1;
+    ready_percent = 0;
+    run_traffic(400);
+    if (tiles_peak < TILE_DEPTH - 1) begin
+      fail($sformatf("tile FIFO peak %0d under a full stall of 4-word tiles", tiles_peak));
+    end
+    ready_percent = 100;
+    run_traffic(400);
+    drain();
+    small_tiles = 1'b0;
+
     // Core reset in mid-traffic, then traffic again
     ready_percent = 30;
     run_traffic(500);
@@ -267,8 +302,8 @@ module tb_fout_tx;
     run_traffic(2000);
     drain();
 
-    $display("%0d tiles, %0d words sent, %0d words of nodes 0 to 2, FIFO peak %0d", tiles, words_out,
-             words_dropped, fifo_peak);
+    $display("%0d tiles, %0d words sent, %0d words of nodes 0 to 2, FIFO peak %0d, tile FIFO peak %0d",
+             tiles, words_out, words_dropped, fifo_peak, tiles_peak);
     if (failures == 0) begin
       $display("PASS tb_fout_tx");
     end else begin
