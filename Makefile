@@ -14,14 +14,23 @@ FLOORPLAN_DEF = $(BUILD)/2_floorplan.def
 PLACE_DEF = $(BUILD)/3_place.def
 CTS_DEF = $(BUILD)/4_cts.def
 ROUTE_DEF = $(BUILD)/5_route.def
+ECO_DEF = $(BUILD)/5_eco.def
+FINAL_DEF = $(BUILD)/6_final.def
+GDS = $(BUILD)/$(DESIGN).gds
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+# Routing goes on past global-route overflow and ends detailed routing after
+# ROUTE_TIME_LIMIT seconds, so that a congested layout still reaches a GDS.
+ROUTE_ALLOW_CONGESTION ?= 1
+ROUTE_TIME_LIMIT ?= 1800
 
 REPORT_MODES ?= func mbist
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci model-check ci-function ci-layout all synth floorplan place cts route check-floorplan place-timing cts-timing early clean
+.PHONY: ci model-check ci-function ci-layout all synth floorplan place cts route eco final gds views signoff check-layout current-density check-floorplan place-timing cts-timing final-timing early clean
 
-all: place
+all: gds
 
 synth: $(SYNTH_NETLIST)
 
@@ -33,9 +42,20 @@ cts: $(CTS_DEF)
 
 route: $(ROUTE_DEF)
 
+eco: $(ECO_DEF)
+
+final: $(FINAL_DEF)
+
+gds: $(GDS)
+
+$(GDS): $(FINAL_DEF) scripts/def2gds.py
+	$(PYTHON_KLAYOUT) scripts/def2gds.py $(FINAL_DEF) $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+
 place-timing: $(BUILD)/reports/3_place.timing
 
 cts-timing: $(BUILD)/reports/4_cts.timing
+
+final-timing: $(BUILD)/reports/6_final.timing
 
 check-floorplan: $(PLACE_DEF)
 	CHECK_DEF=$(PLACE_DEF) BUILD=$(BUILD) THREADS=$(THREADS) openroad -exit -no_init scripts/check_floorplan.tcl \
@@ -43,6 +63,33 @@ check-floorplan: $(PLACE_DEF)
 
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_OUT)/early
+
+# Own checks of the final layout: decap, spares, utilization and keep-out
+check-layout: $(FINAL_DEF)
+	CHECK_DEF=$(FINAL_DEF) BUILD=$(BUILD) THREADS=$(THREADS) openroad -exit -no_init scripts/check_layout.tcl \
+	  > $(BUILD)/check_layout.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|ERROR)' $(BUILD)/check_layout.log; exit $$status
+
+# Grid current density from the per-segment currents of the whole sign-off run's IR analysis
+current-density: $(FINAL_DEF)
+	$(PYTHON) scripts/current_density.py $(FINAL_DEF) $(SIGNOFF_OUT)/$(DESIGN)/ir > $(BUILD)/current_density.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/current_density.log || tail -5 $(BUILD)/current_density.log; exit $$status
+
+# Hand-off views: timing models at both corners; abstract, parasitics, netlist and constraints
+views: $(FINAL_DEF) flow/views.tcl
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
+	done
+
+# The whole sign-off on the final layout, then the project's own checks of it.
+# Every step runs, and the target fails if any of them failed.
+signoff: $(GDS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	$(MAKE) check-layout || status=1; \
+	$(MAKE) current-density || status=1; \
+	$(MAKE) scan-sim DEF=$(FINAL_DEF) SCAN_BUILD=$(BUILD)/scan || status=1; \
+	exit $$status
 
 # Continuous integration: the README's test command
 ci: model-check ci-function ci-layout
@@ -61,9 +108,15 @@ ci-layout: $(PLACE_DEF) place-timing
 	$(PYTHON) scripts/ci_gate.py checks $(BUILD)/check_floorplan.log floorplan
 	$(PYTHON) scripts/ci_gate.py timing $(BUILD)/reports/3_place.timing
 	$(MAKE) early
-	$(MAKE) equivalence
+	$(MAKE) gds final-timing
+	$(PYTHON) scripts/ci_gate.py checks $(BUILD)/reports/5_route.checks route
+	-$(MAKE) check-layout
+	$(PYTHON) scripts/ci_gate.py checks $(BUILD)/check_layout.log layout
+	$(PYTHON) scripts/ci_gate.py timing $(BUILD)/reports/6_final.timing
+	$(MAKE) equivalence EQ_SOURCE=$(FINAL_DEF)
 
 clean:
 	rm -rf $(BUILD)
 
 include tools/flow.mk
+include scripts/scan.mk

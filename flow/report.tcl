@@ -15,7 +15,12 @@ if {$::clock_tree_built} {
 } else {
   lead_macro_clocks
 }
-estimate_parasitics -placement
+# Routed stages (5_route and later) are extracted, the others estimated
+if {[string index $stage 0] >= 5} {
+  extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
+} else {
+  estimate_parasitics -placement
+}
 
 # Timing
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
