@@ -5,34 +5,36 @@ The block is a rectangle 1.3 times as wide as high with its 24 SRAMs in three
 columns on the west side and a strip of logic along the east edge. The macros
 form three groups that follow the data. The pointwise weights are in the north,
 the line buffers and parameters in the south, and the pointwise array works in a
-band between them, faced by the six partial-sum macros from both sides. Feature
-and weight streams enter on the west, results leave on the east, and the
-register port, test pins, clocks and resets enter on the south edge below the
-east strip.
+band between them, faced by the partial-sum macros. The macro columns stand
+130 um apart, and these vertical channels let logic and wires pass between the
+horizontal channels without going round by the east strip.
+Feature and weight streams enter on the west, results leave on the east, and
+the register port, test pins, clocks and resets enter on the south edge below
+the east strip.
 
 .. code-block:: text
 
-   north  +--------+--------+--------+---------+----+
-          | pw0 v  | pw1 v  | pw2 v  |         |keep|
-          |   wgt_load channel (100 um)        |out |
-   wgt_ ->| pw3 ^  | pw4 ^  | pw5 ^  |         +----+
-          | pw6 v  | pw7 v  | logic  |  east   |
-          |   weight read channel (60 um)      |  strip  |
-          | ps0 v  | ps1 v  | ps2 v  | requant |
-          |   pointwise array band             | fout_tx |-> fout_
-          | ps3 ^  | ps4 ^  | ps5 ^  |         |
-          | prm0 v | prm1 v | logic  |         |
-   fin_ ->|   front-end channel (100 um)       |         |
-          | lb4 ^  | lb5 ^  | big1 v |         |
-          | lb2 v  | lb3 v  |   front end      |
-          |   front-end channel (100 um)       |         |
-          | lb0 ^  | lb1 ^  | big0 ^ | reg_bank, tests  |
-   south  +--------+--------+--------+---------+
-                                      reg_, test, clocks
+   north  +--------+-+--------+-+--------+-------+----+
+          | pw0 v  | | pw1 v  | | pw2 v  |       |keep|
+   wgt_ ->|   wgt_load channel (60 um)   |       |out |
+          | pw3 ^  | | pw4 ^  | | pw5 ^  |       +----+
+          | pw6 v  | | pw7 v  | | ps5 v  |  east |
+          |   read channel (50 um)       | strip |
+          | ps0 v  | | ps1 v  | | ps2 v  |       |
+          |   pointwise array band       |       |-> fout_
+          | ps3 ^  | | ps4 ^  | | prm1 ^ |       |
+          | lb4 v  | | lb5 v  | | prm0 v |       |
+   fin_ ->|   upper front-end channel    |       |
+          | lb2 ^  | | lb3 ^  | | big1 v |       |
+          |   lower front-end channel    |       |
+          | lb0 ^  | | lb1 ^  | | big0 ^ |       |
+   south  +--------+-+--------+-+--------+-------+
+                                    reg_, test, clocks
 
 The arrows give the side of each macro's pin edge: ``v`` faces south (R0) and
 ``^`` faces north (MX). ``ps`` are the partial-sum macros, ``prm`` the parameter
-SRAMs, ``lb`` the 512x64 line buffers and ``big`` the 1024x64 line buffers.
+SRAMs, ``lb`` the 512x64 line buffers and ``big`` the 1024x64 line buffers. The
+narrow columns between the macro columns are the vertical channels.
 
 Macros
 ------
@@ -54,22 +56,37 @@ total                                             24     3.507
 
 Four single-port macros side by side (3,138 um) are wider than the widest die
 that the area limit allows at 1.3:1 (3,017 um for 7 mm2), so the macros stand in
-three columns 20 um apart, flush with the west edge of the core. Pairs of rows
-face one channel: the upper weight rows face the ``wgt_load`` channel, and in
-the south each channel is faced by a row above and a row below. The two 1024x64
-macros take the third column of the south group, where their height equals
-almost two rows. Macros that stand back to back are 10 um apart.
+three columns, flush with the west edge of the core. Macros that stand back to
+back are 10 um apart.
 
-Eight weight macros need three rows. The third row holds ``pw6`` and ``pw7`` and
-faces a 60 um channel above the partial-sum row, which carries their read data
-to the node multiplexer. The slot beside them, and the slot above ``big1`` in the
-south, are left to logic.
+The columns are 130 um apart. Only Metal5 crosses a macro, so every wire between
+two horizontal channels must pass a vertical channel or go round by the east
+strip. With the 20 um gaps of the first floorplan a global route overflowed most
+in the gaps and over the line-buffer rows between the two front-end channels.
+The wider channels take their width from the east strip, which is now 377 um
+wide and still has tracks to spare.
 
-The six partial-sum macros are centred in the three columns above and below the
-array band, with their pins facing it, so that the 384 bits of partial-sum read
-and write data run straight across the band. ``requant`` and ``fout_tx`` are not
-fenced; the placer puts them at the east end of the band next to the
-``fout_`` pins.
+Eight weight macros need three rows. The first two face the ``wgt_load``
+channel. The third holds ``pw6`` and ``pw7`` and faces a 50 um read channel,
+which carries their read data to the node multiplexer. The slot beside them
+takes one partial-sum macro (``ps5``), which also faces the read channel.
+
+The other partial-sum macros stand at the west edge of their columns above and
+below the array band, with their pins facing it, so that the partial-sum read
+and write data run straight across the band. ``prm1`` completes the lower row.
+``requant`` and ``fout_tx`` are not fenced.
+
+The line buffers and ``prm0`` stand in three rows. In the first two columns the
+two lower rows face north and the upper row faces south. The two window buffers
+(``lb0`` and ``lb1``) thus face the lower front-end channel, and the four
+buffers that the resampler stores into (``lb2`` to ``lb5``) face the upper one,
+where the resampler and the rest of the front end are placed. With ``lb2`` and
+``lb3`` facing south, the resampler's store data for them crossed the row of
+``lb2`` in the first vertical channel, which was then the worst place of the
+global route (placement trials 0 and 2 below). In the third column both
+1024x64 macros and ``prm0`` are stacked with 60 um channels between them. Since
+a 1024x64 macro is 145 um taller than a 512x64, the front-end channels of the
+first two columns come out 206 um high.
 
 The placement script finds each group by master and instance name
 (``*u_pw_sram*``, ``*u_param_sram*``, ``u_row_sched.*`` and
@@ -97,25 +114,124 @@ die at 62%                                             about 8.2
 
 This is more than the 7 mm2 that the block may take, so the outline is set at
 the limit for now: 3,016 x 2,320 um (6.997 mm2), with a 10 um core margin. The
-rows then hold 3.009 mm2, and the placed cells fill 86.7% of them. The
-utilization target of 62% is not met at this outline, and the floorplan check
-reports it. Meeting it within 7 mm2 needs about 0.74 mm2 less placed cell area
-(1.87 mm2 to place, about 1.4 mm2 after synthesis before scan).
+rows then hold 3.042 mm2. The placed cells of floorplan trial 6 of this change
+filled 81.5% of them, and those of the last placement trial below (2.30 mm2)
+fill 75.7%. The utilization target of 62% is not met at this outline, and the
+floorplan check reports it. Meeting it within 7 mm2 needs about 0.41 mm2 less
+placed cell area than that last trial (1.89 mm2 to place, about 1.55 mm2 after
+synthesis at the same growth through scan and repair).
 
 Channels and rows
 -----------------
 
-From the north edge of the core the stack is: weight row 1, the 100 um
-``wgt_load`` channel, weight rows 2 and 3, the 60 um read channel, the upper
-partial-sum row, the array band, the lower partial-sum row, the parameter row,
-a 100 um front-end channel, two line-buffer rows, a second 100 um front-end
-channel, and the last line-buffer row on the south edge. With the outline above
-the array band is 290 um high and 2,370 um long, and the east strip is 575 um
-wide over the whole height.
+From the north edge of the core the stack is: weight row 1, the 60 um
+``wgt_load`` channel, weight rows 2 and 3, the 50 um read channel, the upper
+partial-sum row, the array band, the lower partial-sum row, the row of
+``lb4``, ``lb5`` and ``prm0``, the upper front-end channel, the row of ``lb2``,
+``lb3`` and ``big1``, the lower front-end channel, and the bottom row on the
+south edge. With the outline above the array band is 335 um high in the first
+two columns and 281 um in the third, and it opens into the east strip.
 
-Rows are cut 6 um short of each macro edge and across the whole gap between
-columns, since 20 um slivers between macros only gather cells that cannot be
-routed out.
+Rows are cut 6 um short of each macro edge, and fill the channels between the
+macro columns. Where the vertical channels pass the row of ``lb2``, ``lb3`` and
+``big1``, and the second and third weight rows, they have placement blockages.
+Most wires between the front-end channels, and between the ``wgt_load`` channel
+and the band, cross there, and cells in these stretches would take the Metal2
+and Metal4 tracks that the wires need. The blockages take 0.14 mm2 of rows.
+Blocking the stretch beside the lower partial-sum row as well made the route
+worse, since the vertical channel there then filled with wires of its own.
+
+The ``wgt_load`` channel has a soft placement blockage from 400 um east of the
+core edge to the end of the third column. Six weight macros send their read data
+east along it, and global placement had filled it with the buffers of those
+wires, whose pins took the tracks that the wires need. The west end stays open
+for ``wgt_load`` itself, next to the ``wgt_*`` pins. Since the blockage is soft,
+repair and legalization can still put buffers into the channel.
+
+Routing
+-------
+
+The floorplan is judged by a global route of the placed design with the layer
+adjustments of the routing step (Metal2 0.65, Metal3 0.5, Metal4 and Metal5
+0.15). The route may overflow, and the overflow is counted in tracks.
+
+======================================  ========  ========  ========  ========  ========  ==========
+floorplan                               Metal2    Metal3    Metal4    Metal5    total     setup WNS
+======================================  ========  ========  ========  ========  ========  ==========
+20 um gaps, four southern rows          45,894    34,816    43,713    21,110    145,533   +0.204 ns
+three 130 um columns (trial 6)          23,723    17,102    12,590    13,371    66,786    +0.406 ns
+======================================  ========  ========  ========  ========  ========  ==========
+
+These are floorplan trials 0 and 6 of this change, placed from the same netlist
+(2.04 mm2 after synthesis, 2.48 mm2 placed), with the setup slack after
+placement in the func mode at the slow corner. That route overflowed over 12%
+of the die, worst in the first vertical channel beside the row of ``lb2`` and
+``lb3``, in the ``wgt_load`` channel, and in the second vertical channel beside
+``prm0``.
+
+Placement trials
+~~~~~~~~~~~~~~~~
+
+The placement was then guided one change at a time, from a netlist of
+1.887 mm2 after synthesis (about 2.31 mm2 placed, 76% of the rows). Each trial
+was placed and globally routed as above, with the placer's seed 1 unless noted.
+Slacks are the worst of both corners after placement (setup at the slow corner,
+hold at the fast one). Hold was +0.049 ns in every trial. "Congested" is the
+share of the die that the router reports above 100%.
+
+=====  ==========================================  ======  ======  ======  ======  ======  =========  =========
+trial  change                                      Metal2  Metal3  Metal4  Metal5  total   congested  setup WNS
+=====  ==========================================  ======  ======  ======  ======  ======  =========  =========
+0      floorplan trial 6, unchanged                20,998  17,332  12,143  13,235  63,708  11.4%      +0.376
+1      ``requant`` and ``fout_tx`` fenced east     27,969  20,504  15,508  15,414  79,395  14.4%      +0.186
+2      ``lb2`` and ``lb3`` face north              18,441  19,870  10,358  14,401  63,070  11.4%      +0.372
+3      2, soft blockage beside ``prm0``            21,930  22,889  11,108  15,348  71,275  12.4%      +0.382
+4      2, ``wgt_load`` channel 90 um               21,088  27,303  12,308  16,351  77,050  13.4%      +0.427
+5      2, routability-driven (same placement)      18,441  19,870  10,358  14,401  63,070  11.4%      +0.372
+6      2, soft blockage in ``wgt_load`` channel    17,182  15,180   8,841  10,401  51,604   8.4%      +0.250
+7      6, seed 2                                   16,837  17,196   8,892  12,245  55,170   9.3%      +0.448
+8      0, seed 2                                   22,262  17,246  12,461  12,244  64,213  10.8%      +0.415
+9      6 with ``lb2`` and ``lb3`` facing south     21,714  13,936  11,711   9,803  57,164   9.7%      +0.447
+=====  ==========================================  ======  ======  ======  ======  ======  =========  =========
+
+Trials 0 and 8 show that the seed alone moves the total by about 500 tracks
+here, and trials 6 and 7 by about 3,500. The fence of trial 1 was an inclusive
+region over the east strip from 200 um below the lower partial-sum row to the
+keep-out. It pulled the pointwise array into the band as intended, but the
+weight read data then had to reach the band through the vertical channels past
+the weight rows, and the route was worse almost everywhere. The pointwise array
+is left unfenced in the east strip, where the weight data arrive along the
+``wgt_load`` channel and over the weight macros.
+
+Turning ``lb2`` and ``lb3`` north (trial 2) took the worst place, the first
+vertical channel beside their row, from 2,148 to 732 tracks in 100 um bins,
+with little change in total on its own. Together with the soft blockage it gave
+5,560 fewer tracks than the blockage alone (trials 6 and 9). The soft blockage
+in the second vertical channel beside ``prm0`` (trial 3) moved the depthwise
+datapath out, but the channel overflowed as much from the wires passing through
+it, and the upper front-end channel overflowed more. A wider ``wgt_load``
+channel (trial 4) drew more cells into it and overflowed more. The placer
+already works routability-driven when the routes overflow this much, so the
+option changed nothing (trial 5).
+
+Placement trials 10 and 11 repeat trials 6 and 0 from a later netlist
+(1.886 mm2 after synthesis, 2.30 mm2 placed), with seed 1:
+
+=====  ==========================================  ======  ======  ======  ======  ======  =========  =========
+trial  floorplan                                   Metal2  Metal3  Metal4  Metal5  total   congested  setup WNS
+=====  ==========================================  ======  ======  ======  ======  ======  =========  =========
+11     floorplan trial 6, unchanged                24,822  17,807  12,784  12,168  67,581  11.3%      +0.493
+10     this floorplan                              16,649  13,883   8,006  10,082  48,620   7.9%      +0.419
+=====  ==========================================  ======  ======  ======  ======  ======  =========  =========
+
+Trial 10 is the layout of this floorplan. Its floorplan check passes in every
+item but utilization (75.7%). The worst places that remain are the
+second vertical channel beside ``prm0`` (about 1,350 tracks in each of the two
+bins beside that row), where the depthwise datapath and the parameter read data
+meet, the first vertical channel beside ``lb4`` (1,052) and beside the weight
+rows (863), the ``wgt_load`` channel, and the mouth of the lower front-end
+channel at the second vertical channel. The layout has not been routed in
+detail.
 
 Keep-out
 --------
@@ -123,7 +239,7 @@ Keep-out
 The 250 x 250 um square in the north-east corner is left to the chip's process
 monitor. It has no rows, a hard placement blockage and routing obstructions on
 Metal1 to Metal5, and the grid puts no Metal1 to Metal5 there either. No macro
-comes near it, since the columns end 600 um short of the east edge.
+comes near it, since the columns end 143 um west of it.
 
 Pins
 ----

@@ -61,7 +61,7 @@ proc master_size {name} {
 }
 lassign [master_size $single_512] macro_width single_height
 lassign [master_size $single_1024] - big_height
-lassign [master_size $two_port] psum_width psum_height
+lassign [master_size $two_port] - psum_height
 
 # Every macro has its pins on its lower edge. R0 faces them south and MX north,
 # so each pair of rows faces one channel.
@@ -78,7 +78,8 @@ proc column_x {index} {
   expr {$::core_left + $index * ($::macro_width + $::macro_column_gap)}
 }
 
-# Northern group: pointwise weights, wgt_load between the first two rows
+# Northern group: pointwise weights, wgt_load between the first two rows. The
+# third row faces the read channel and takes one partial-sum macro beside pw6 and pw7.
 set north_first [expr {$core_top - $single_height}]
 set north_second [expr {$north_first - $weight_channel - $single_height}]
 set north_third [expr {$north_second - $back_to_back_gap - $single_height}]
@@ -89,38 +90,68 @@ foreach index {0 1 2} {
 foreach index {0 1} {
   put_macro [lindex $weight_macros [expr {$index + 6}]] [column_x $index] $north_third R0
 }
+put_macro [lindex $psum_macros 5] [column_x 2] $north_third R0
 
-# Southern group: line buffers and parameters, front end in two channels
+# Southern group: line buffers and parameters in three rows. The two window
+# buffers (lb0, lb1) face the lower front-end channel, and the four store buffers
+# (lb2 to lb5) face the upper one, where the resampler writes them. The third
+# column stacks both 1024x64 macros and prm0, with short channels between them.
 set south_first $core_bottom
-set south_second [expr {$south_first + $single_height + $front_channel}]
-set south_third [expr {$south_second + $single_height + $back_to_back_gap}]
-set south_fourth [expr {$south_third + $single_height + $front_channel}]
+set south_second [expr {$south_first + $big_height + $big_channel}]
+set south_third [expr {$south_second + $big_height + $big_channel}]
 foreach index {0 1} {
   put_macro [lindex $line_macros $index] [column_x $index] $south_first MX
-  put_macro [lindex $line_macros [expr {$index + 2}]] [column_x $index] $south_second R0
-  put_macro [lindex $line_macros [expr {$index + 4}]] [column_x $index] $south_third MX
-  put_macro [lindex $param_macros $index] [column_x $index] $south_fourth R0
+  put_macro [lindex $line_macros [expr {$index + 2}]] [column_x $index] $south_second MX
+  put_macro [lindex $line_macros [expr {$index + 4}]] [column_x $index] $south_third R0
 }
 put_macro [lindex $line_big_macros 0] [column_x 2] $south_first MX
-put_macro [lindex $line_big_macros 1] [column_x 2] [expr {$south_first + $big_height + $front_channel}] R0
+put_macro [lindex $line_big_macros 1] [column_x 2] $south_second R0
+put_macro [lindex $param_macros 0] [column_x 2] $south_third R0
 
-# Central band: the array between two rows of partial-sum macros facing it
-set psum_inset [expr {($macro_width - $psum_width) / 2.0}]
+# Central band: the array between the partial-sum rows, with prm1 in the lower row
 set psum_upper [expr {$north_third - $weight_lower_channel - $psum_height}]
-set psum_lower [expr {$south_fourth + $single_height + $back_to_back_gap}]
+set psum_lower [expr {$south_third + $single_height + $back_to_back_gap}]
 foreach index {0 1 2} {
-  put_macro [lindex $psum_macros $index] [expr {[column_x $index] + $psum_inset}] $psum_upper R0
-  put_macro [lindex $psum_macros [expr {$index + 3}]] [expr {[column_x $index] + $psum_inset}] $psum_lower MX
+  put_macro [lindex $psum_macros $index] [column_x $index] $psum_upper R0
 }
-set band_bottom [expr {$psum_lower + $psum_height}]
+foreach index {0 1} {
+  put_macro [lindex $psum_macros [expr {$index + 3}]] [column_x $index] $psum_lower MX
+}
+put_macro [lindex $param_macros 1] [column_x 2] $psum_lower MX
+set band_bottom [expr {$psum_lower + $single_height}]
 set band_top $psum_upper
 if {$band_top - $band_bottom < 100.0} {
   error "floorplan: the array band is [expr {$band_top - $band_bottom}] um high"
 }
 puts "floorplan: array band [format %.1f $band_bottom] to [format %.1f $band_top] um"
 
-# Rows stop short of the macros, and the slivers between macro columns go too
-cut_rows -halo_width_x [expr {$macro_column_gap / 2.0}] -halo_width_y $macro_halo -row_min_width 20
+# Rows stop short of the macros and fill the channels between macro columns
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 20
+
+# The vertical channels carry the front end across the lb2 row and the array's
+# wires across the second and third weight rows. Where they pass these rows they
+# are kept free of cells, since cell pins there would take the tracks that the
+# crossing wires need.
+foreach index {1 2} {
+  set gap_left [expr {[column_x $index] - $macro_column_gap}]
+  set gap_right [column_x $index]
+  foreach {low high} [list $south_second [expr {$south_second + $single_height}] \
+      $north_third [expr {$north_second + $single_height}]] {
+    odb::dbBlockage_create $block [expr {round($gap_left * $dbu)}] [expr {round($low * $dbu)}] \
+      [expr {round($gap_right * $dbu)}] [expr {round($high * $dbu)}]
+  }
+}
+
+# The wgt_load channel carries the read data of six weight macros east. Global
+# placement is kept out of it but for its west end, where wgt_load itself sits
+# by the wgt_ pins, so the channel's tracks stay free for those wires. The
+# blockage is soft, so repair may still put buffers there.
+set channel_bottom [expr {$north_second + $single_height}]
+set wgt_load_length 400.0
+set soft [odb::dbBlockage_create $block [expr {round(($core_left + $wgt_load_length) * $dbu)}] \
+  [expr {round($channel_bottom * $dbu)}] [expr {round(([column_x 2] + $macro_width) * $dbu)}] \
+  [expr {round($north_first * $dbu)}]]
+$soft setSoft
 
 # Keep-out in the north-east corner: no rows, no cells and no wires on Metal1 to Metal5
 set keepout_left [expr {$die_width - $keepout_size}]
@@ -151,15 +182,15 @@ foreach layer $signal_layers {
 
 # Pins
 # Stream pins sit where their channel meets the edge: weights at the weight channel,
-# features in at the upper front-end channel, features out beside the array band.
+# features in at the upper front-end channel, features out at the height of the band.
 # The register port, test pins, clocks and resets enter south of the east logic.
-set east_logic_left [expr {[column_x 2] + $macro_width + $macro_column_gap / 2.0}]
+set east_logic_left [expr {[column_x 2] + $macro_width + $macro_halo}]
 proc edge_span {low high} {
   format "%.2f-%.2f" $low $high
 }
 set_io_pin_constraint -region left:[edge_span [expr {$north_second + $single_height}] $north_first] \
   -pin_names [get_ports wgt_*]
-set_io_pin_constraint -region left:[edge_span [expr {$south_third + $single_height}] $south_fourth] \
+set_io_pin_constraint -region left:[edge_span [expr {$south_second + $single_height}] $south_third] \
   -pin_names [get_ports fin_*]
 set_io_pin_constraint -region right:[edge_span $band_bottom $band_top] -pin_names [get_ports fout_*]
 set south_pins [get_ports {reg_* test_mode scan_* mbist_* clk_core clk_reg rst_core_n rst_reg_n}]

@@ -19,12 +19,12 @@ set die_height 2320.0
 set core_margin 10.0
 set keepout_size 250.0
 set utilization_target 0.62
-set macro_column_gap 20.0
+set macro_column_gap 130.0
 set macro_halo 6.0
 set back_to_back_gap 10.0
-set weight_channel 100.0
-set weight_lower_channel 60.0
-set front_channel 100.0
+set weight_channel 60.0
+set weight_lower_channel 50.0
+set big_channel 60.0
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set min_signal_layer Metal2
 set max_signal_layer Metal5
@@ -39,13 +39,20 @@ set scan_flop_map {
 }
 set lockup_latch sg13g2_dllrq_1
 
-# Corners
-define_corners slow fast
-read_liberty -corner slow $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach master $sram_masters {
-  read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+# Corners. A session that writes one corner's timing view (VIEW_CORNER) loads
+# that corner alone.
+set corner_libraries {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+set corners [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+  lassign [dict get $corner_libraries $corner] cell_library sram_suffix
+  read_liberty -corner $corner $cell_dir/lib/$cell_library.lib
+  foreach master $sram_masters {
+    read_liberty -corner $corner $sram_dir/lib/${master}_$sram_suffix.lib
+  }
 }
 
 # Layouts
