@@ -1,31 +1,7 @@
 # Holds a routed bifpn_neck to the decap, spare-cell, utilization and keep-out targets.
 # Run by OpenROAD: CHECK_DEF=final.def BUILD=build/flow openroad -exit -no_init scripts/check_layout.tcl
 
-if {![info exists ::env(CHECK_DEF)] || ![file readable $::env(CHECK_DEF)]} {
-  puts "ERROR no readable DEF in CHECK_DEF"
-  exit 2
-}
-source flow/setup.tcl
-read_def $::env(CHECK_DEF)
-
-set failures 0
-proc verdict {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failures
-  }
-}
-
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-proc um {value} {
-  expr {$value / double($::dbu)}
-}
-proc overlaps {box x1 y1 x2 y2} {
-  expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}
-}
+source scripts/check_common.tcl
 
 # Cell classes
 # Spare cells are named spare_<group>_<index> by the flow, the tie cells of each group

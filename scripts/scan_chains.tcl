@@ -1,25 +1,9 @@
 # Traces the scan chains of a placed or routed bifpn_neck and holds them to the scan targets.
 # Run by OpenROAD: CHECK_DEF=layout.def [CHAIN_FILE=chains.txt] [NETLIST=scan.v] openroad -exit -no_init scripts/scan_chains.tcl
 
-if {![info exists ::env(CHECK_DEF)] || ![file readable $::env(CHECK_DEF)]} {
-  puts "FAIL no readable DEF in CHECK_DEF"
-  exit 2
-}
 set chain_file [expr {[info exists ::env(CHAIN_FILE)] ? $::env(CHAIN_FILE) : "build/scan/chains.txt"}]
-source flow/setup.tcl
-read_def $::env(CHECK_DEF)
+source scripts/check_common.tcl
 
-set failures 0
-proc verdict {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failures
-  }
-}
-
-set block [ord::get_db_block]
 set scan_masters [dict values $scan_flop_map]
 set flop_count 0
 foreach inst [$block getInsts] {
