@@ -99,7 +99,7 @@ model-check:
 	$(PYTHON) model/cycle_model.py
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 
 # The floorplan check's own exit status is replaced by the gate, which accepts
 # only misses listed in signoff/pending and fails on a report that did not finish.
