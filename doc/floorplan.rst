@@ -96,30 +96,28 @@ every macro on the site and row grid, so that all lie on the manufacturing grid.
 Outline
 -------
 
-The outline comes from the first synthesis of the full RTL (commit ``c3c82a1``,
-``runs/01-first-synthesis.rst``). It is provisional until the RTL is frozen.
+The outline is derived from the placed cell area of the frozen RTL (commit
+``855638f``), measured by the CI run of commit ``1b89c25`` on a clean clone:
+``3_place.def``, scan flops stitched, before the clock tree.
 
 =====================================================  ============
 item                                                   mm2
 =====================================================  ============
-standard cells after synthesis                         2.136
-scan flops (21,162 at 14.5 um2 more each)              0.307
-placement repair and scan buffers (measured)           0.165
-cells to place                                         2.608
-rows needed at 62% utilization                         4.21
+standard cells after placement                         2.301
+rows needed at 62% utilization                         3.711
 macros                                                 3.507
-core margin, halos, gaps and keep-out (measured)       0.48
-die at 62%                                             about 8.2
+core margin, halos, channels without rows,             0.448
+blockages and keep-out (measured on this floorplan)
+die at 62%                                             7.67
 =====================================================  ============
 
-This is more than the 7 mm2 that the block may take, so the outline is set at
-the limit for now: 3,016 x 2,320 um (6.997 mm2), with a 10 um core margin. The
-rows then hold 3.042 mm2. The placed cells of floorplan trial 6 of this change
-filled 81.5% of them, and those of the last placement trial below (2.30 mm2)
-fill 75.7%. The utilization target of 62% is not met at this outline, and the
-floorplan check reports it. Meeting it within 7 mm2 needs about 0.41 mm2 less
-placed cell area than that last trial (1.89 mm2 to place, about 1.55 mm2 after
-synthesis at the same growth through scan and repair).
+At 1.3:1 that die would be 3,158 x 2,429 um, which is more than the 7 mm2 that
+the block may take. The outline is therefore fixed at the limit, 3,016 x
+2,320 um (6.997 mm2, 1.3:1), with a 10 um core margin, and its rows hold
+3.042 mm2. The placed cells fill 75.7% of them, and the clock tree, hold
+buffers and spare cells add more. The utilization target of 62% is not met at
+this outline, and the floorplan check reports it. Meeting it within 7 mm2 needs
+at most 1.886 mm2 of placed cells, 0.415 mm2 less than today.
 
 Channels and rows
 -----------------
@@ -262,14 +260,45 @@ Power grid
 ----------
 
 Metal1 rails follow the rows. Metal1 and Metal5 both run horizontally, so the
-rails are joined by via stacks to upright TopMetal1 straps (6 um wide, one pair
-every 100 um). Over every SRAM a macro grid lays Metal5 straps (2.2 um, one pair
-every 40 um) across the upright Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and
-``VSS!``), and joins them to TopMetal1. A VDD and a VSS strap of TopMetal2, 20 um
-wide, run along the horizontal centre line (VDD 15 um below it, VSS 15 um
-above), and each supply enters there through five taps 0.5 mm apart, at x =
-508, 1008, 1508, 2008 and 2508 um. These taps are the ``[power]`` sources of
-``signoff/bifpn_neck.toml``. Signals use Metal1 to Metal5 only, and over the
-macros only Metal5 is free for them, so the Metal5 straps take 11% of it there.
+rails are joined by via stacks to upright TopMetal1 straps, 15 um wide, with a
+VDD and a VSS strap every 50 um. Every stack stands in Metal2 to Metal5 tracks,
+so it is cut to three cuts across (1.2 um). The straps are offset so that none
+of them lies over the last few microns of a row beside a macro halo or the
+keep-out, where a stack would not fit.
 
-The grid's static drop has not been computed yet.
+Over every SRAM a macro grid lays Metal5 straps (2.2 um, one pair every 40 um)
+across the upright Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), and
+joins them to TopMetal1. Over the macros only Metal5 is free for signals, so the
+Metal5 straps take 11% of it there.
+
+TopMetal2 carries horizontal VDD and VSS strap pairs, 20 um wide, every 250 um,
+joined to every TopMetal1 strap. One pair runs along the horizontal centre line
+(VDD 15 um below it, VSS 15 um above), and each supply enters there through five
+taps 0.5 mm apart, at x = 508, 1008, 1508, 2008 and 2508 um. These taps are the
+``[power]`` sources of ``signoff/bifpn_neck.toml``. TopMetal1 and TopMetal2
+carry no signals, so the grid uses them freely: in every 200 um window
+TopMetal1 covers 60% and TopMetal2 16%.
+
+The static drop was compared on the placed design with analyze_power_grid, fed
+at the ten taps, at the tool's default activity. The drops below are scaled
+from the analysis' own total power (0.55 to 0.57 W) to the 251.7 mW of the
+sign-off power run, so they are estimates. On the earlier grid the same
+analysis read 2.5 to 3.4 times the drop that sign-off found on a routed trial
+layout (2.73% on VDD, 2.58% on VSS), because the default activity weighs the
+pointwise array far more than the workload does.
+
+========================  =============  =============  ============
+Grid                      VDD drop       VSS drop       Via1 to Via4
+========================  =============  =============  ============
+Earlier                   83 mV (6.9%)   107 mV (8.9%)  17% of limit
+Present                   24 mV (2.0%)   22 mV (1.8%)   58% of limit
+========================  =============  =============  ============
+
+The earlier grid had TopMetal1 straps 6 um wide, one pair every 100 um, with
+stacks 14 cuts across, and one TopMetal2 pair. The Via1 to Via4 column gives
+the worst current per cut against the technology LEF's limit, at the same
+scaled power.
+
+The worst drop of the present grid lies in the pointwise array, east of
+x = 2500 um and 600 to 800 um from the centre line. A static drop within the
+1.6% limit at sign-off has not been shown yet.
