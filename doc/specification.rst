@@ -210,3 +210,14 @@ Every register is a scan flop in one of eight chains stitched in placement
 order. ``mbist_ctrl`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; down r0) on all 24 macros at once through their BIST ports, with
 the data background 0 and all-ones, and compares every read.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``855638f``. Its synthesis gives 120,778 cells,
+18,577 flip-flops and 1.886 mm2 of standard cells, and the layer takes 229,213
+cycles. From this commit on, a change to ``rtl/`` needs a reason from a
+sign-off or flow report, a design review finding or a failing test, and the
+commit that makes it names that reason. The outline that follows from the
+frozen RTL is derived in ``doc/floorplan.rst``: 3,016 x 2,320 um, the 7 mm2
+limit, since the cells at 62% utilization would need 7.67 mm2.
