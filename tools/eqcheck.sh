@@ -16,8 +16,16 @@ python=${PYTHON:-python3}
 synth_netlist=${SYNTH_NETLIST:-build/flow/synth/bifpn_neck.v}
 rtl_files=${RTL_FILES:-rtl/bifpn_pkg.sv $(ls rtl/*.sv | grep -v '/bifpn_pkg\.sv$')}
 
+# Every exit leaves a verdict line for the CI gate in $EQ_DIR/checks
+checks_file=""
+verdict() {
+  [ -n "$checks_file" ] || return 0
+  printf '%s netlist: %s\n%s equivalence\n' "$1" "$2" "$1" > "$checks_file"
+}
+
 fail() {
   echo "eqcheck: FAIL ($*)"
+  verdict FAIL "$*"
   exit 1
 }
 
@@ -27,6 +35,8 @@ source=$(realpath "$source")
 # eqcheck refuses paths through links and inputs in its own folder
 mkdir -p "${EQ_DIR:-build/flow/eq}" || fail "cannot make ${EQ_DIR:-build/flow/eq}"
 dir=$(realpath "${EQ_DIR:-build/flow/eq}")
+checks_file=$dir/checks
+rm -f "$checks_file"
 rm -rf "$dir/in" "$dir/synth" "$dir"/*.log "$dir/report.json"
 mkdir -p "$dir/in"
 
@@ -115,6 +125,7 @@ seconds=$(( $(date +%s) - start ))
 grep -h "Verdict:" run.log | tail -1
 if [ $status -ne 0 ]; then
   tail -8 run.log
-  fail "eqcheck exit $status after $seconds s, log $dir/run.log"
+  fail "$(basename "$source"): $(grep -h -o 'Verdict: [A-Z]*[^:]*' run.log | tail -1), exit $status after $seconds s"
 fi
 echo "eqcheck: PASS ($(basename "$source") equal to the RTL in $seconds s)"
+verdict PASS "$(basename "$source") equal to the RTL in $seconds s"
