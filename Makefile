@@ -101,8 +101,9 @@ model-check:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 
-# The floorplan check's own exit status is replaced by the gate, which accepts
-# only misses listed in signoff/pending and fails on a report that did not finish.
+# The exit status of the floorplan, layout and equivalence checks is replaced by
+# the gate, which accepts only misses listed in signoff/pending and fails on a
+# report that did not finish.
 ci-layout: $(PLACE_DEF) place-timing
 	-$(MAKE) check-floorplan
 	$(PYTHON) scripts/ci_gate.py checks $(BUILD)/check_floorplan.log floorplan
@@ -113,7 +114,8 @@ ci-layout: $(PLACE_DEF) place-timing
 	-$(MAKE) check-layout
 	$(PYTHON) scripts/ci_gate.py checks $(BUILD)/check_layout.log layout
 	$(PYTHON) scripts/ci_gate.py timing $(BUILD)/reports/6_final.timing
-	$(MAKE) equivalence EQ_SOURCE=$(FINAL_DEF)
+	-$(MAKE) equivalence EQ_SOURCE=$(FINAL_DEF)
+	$(PYTHON) scripts/ci_gate.py checks $(EQ_DIR)/checks equivalence
 
 clean:
 	rm -rf $(BUILD)
