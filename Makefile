@@ -28,7 +28,7 @@ REPORT_MODES ?= func mbist
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci model-check ci-function ci-layout all synth floorplan place cts route eco final gds views signoff check-layout current-density check-floorplan place-timing cts-timing final-timing early clean
+.PHONY: ci model-check ci-function ci-layout all synth floorplan place cts route eco final gds views signoff check-layout current-density macro-pin-timing check-floorplan place-timing cts-timing final-timing early clean
 
 all: gds
 
@@ -74,6 +74,16 @@ current-density: $(FINAL_DEF)
 	$(PYTHON) scripts/current_density.py $(FINAL_DEF) $(SIGNOFF_OUT)/$(DESIGN)/ir > $(BUILD)/current_density.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/current_density.log || tail -5 $(BUILD)/current_density.log; exit $$status
 
+# Setup and hold at the SRAM pins (design review DR-6), on the parasitics of the whole sign-off run
+macro-pin-timing: $(FINAL_DEF)
+	status=0; \
+	for mode in func mbist; do for corner in slow fast; do \
+	  spef=$(SIGNOFF_OUT)/$(DESIGN)/parasitics/$$([ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef; \
+	  CHECK_DEF=$(FINAL_DEF) SPEF=$$spef SIGNOFF_MODE=$$mode CORNER=$$corner THREADS=$(THREADS) \
+	    openroad -exit -no_init scripts/macro_pin_timing.tcl > $(BUILD)/macro_pin_timing.$$mode.$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|ERROR)' $(BUILD)/macro_pin_timing.$$mode.$$corner.log | grep -v 'macro pin timing'; \
+	done; done; exit $$status
+
 # Hand-off views: timing models at both corners; abstract, parasitics, netlist and constraints
 views: $(FINAL_DEF) flow/views.tcl
 	for corner in slow fast; do \
@@ -89,6 +99,7 @@ signoff: $(GDS)
 	$(MAKE) check-layout || status=1; \
 	$(MAKE) current-density || status=1; \
 	$(MAKE) scan-sim DEF=$(FINAL_DEF) SCAN_BUILD=$(BUILD)/scan || status=1; \
+	$(MAKE) macro-pin-timing || status=1; \
 	exit $$status
 
 # Continuous integration: the README's test command
