@@ -88,6 +88,57 @@ model is ``model/cycle_model.py``.
      - The held address, data and write flag have no reset and stay stable. The core side clears its handshake state on a synchronized copy of the reset.
      - ``reset_reg``: a SCALE register holds the whole old or the whole new value after a reset in each phase of a write.
 
+Results
+-------
+
+The results below are from the sign-off runs on the frozen RTL (commit
+``855638f``) and on the routed layout of commit ``0f19db3``, built by CI on a
+clean clone and judged by one whole sign-off run (``runs/12-first-signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - id
+     - result
+     - evidence
+   * - DR-1
+     - met
+     - The cycle model passes its port count (228,973 cycles); every bench run passes with the ``psum_buf`` assertion in; ``layer_cycles`` is 229,213.
+   * - DR-2
+     - met
+     - ``layer_cycles`` 229,213 in ``workload``, under the limit of 230,000.
+   * - DR-3
+     - met
+     - ``tag_error`` passes; the assertion against an overwritten live slot never fires in any run.
+   * - DR-4
+     - met
+     - The cycle model's per-macro access count passes; the assertion against two requests to one macro in a cycle never fires.
+   * - DR-5
+     - met
+     - The ``fusion_swish`` unit bench passes over all 256 inputs at each ``fs``; every output beat of the bench runs matches the model.
+   * - DR-6
+     - open
+     - On the routed layout, with the sign-off parasitics (``make macro-pin-timing``): setup at slow misses by 1.509 ns into ``g_param_sram[0]`` (``A_DIN[27]``) and by 0.928 ns from the read of ``g_pw_sram[3]`` to its read register, in ``func`` and ``mbist`` alike; hold at fast misses by 0.088 ns into ``B_DIN[15]`` of a partial-sum macro. Hold at slow (+0.112 ns) and setup at fast (+3.690 ns) are met. Sign-off's own ``slack`` check fails in both modes too. The long read and write paths cross the congested channels and follow the route that did not close.
+   * - DR-7
+     - met
+     - ``workload`` and ``stalls`` pass; ``weight_tail`` passed in the area-cut runs outside the sign-off set.
+   * - DR-8
+     - met
+     - ``reset_core``, ``reset_reg`` and ``reset_both`` pass.
+   * - DR-9
+     - met
+     - ``reset_core`` passes, with the memories checked through a layer.
+   * - DR-10
+     - open
+     - Sign-off times ``capture`` at all three corners. Setup is met (+12.9 ns at slow), and the handshake paths are not among the misses, but hold misses by 0.337 ns on a scan path between two ``fout_tx`` FIFO entries, whose clock gates put them on different branches, and removal misses by 0.032 to 0.069 ns at the ``rst_reg_n`` synchronizer. The scan shift simulation of the final netlist passes on all eight chains.
+   * - DR-11
+     - open
+     - The array band holds ``pw_array`` with the east strip, and the floorplan check passes except utilization (75.5% placed). Global-route overflow fell from 145,533 to 46,547 tracks, but detailed routing still leaves 1,422 violations.
+   * - R-1, R-2, R-3
+     - met
+     - ``reset_core``, ``regs`` and ``reset_reg`` pass. The bench also passes on the synthesized and the final netlists from random starts (sign-off ``gatesim``), the memory test included.
+
 The March test of all 24 macros at once draws about twice the functional peak
 macro current. The IR-drop limit is set at the functional peak, and the
 ``mbist`` drop is given as an estimate from a run of its own.
