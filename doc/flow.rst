@@ -1,8 +1,9 @@
 Implementation flow of bifpn_neck
 =================================
 
-``make`` takes the RTL in ``rtl/`` through synthesis, floorplan, placement and
-clock tree synthesis, one stage at a time. Each stage starts from the DEF that
+``make`` takes the RTL in ``rtl/`` through synthesis, floorplan, placement,
+clock tree synthesis, routing, the ECO stage, fill and the GDS merge, one stage
+at a time. Each stage starts from the DEF that
 the stage before it wrote, so a change to one script reruns that stage and the
 ones after it. All results go to ``build/flow`` (a link to
 ``/var/cache/bifpn_build``), and nothing there is committed. The tools behind
@@ -24,7 +25,18 @@ target                   writes                                  what it does
 ``check-floorplan``      ``build/flow/check_floorplan.log``      floorplan and scan check of the placed design
 ``early``                ``build/signoff/early``                 ``signoff run --early`` on the placed DEF
 ``cts``                  ``build/flow/4_cts.def``                register tree, SRAM clock branch, repair
-``route``                ``build/flow/5_route.def``              not written yet
+``route``                ``build/flow/5_route.def``              spare cells, global route and repair, antenna
+                                                                 diodes, decap, detailed route (time limit)
+``eco``                  ``build/flow/5_eco.def``                timing ECO on the routed database, only when
+                                                                 the router left no faults
+``final``                ``build/flow/6_final.def``              metal fill, final netlist, spare-cell list
+``gds``                  ``build/flow/bifpn_neck.gds``           the final DEF merged with the kit's layouts
+``final-timing``         ``build/flow/reports/6_final.timing``   extracted setup and hold of the final layout
+``check-layout``         ``build/flow/check_layout.log``         decap, spare cells, utilization, keep-out
+``views``                ``build/flow/views/``                   Liberty at slow and fast, LEF, SPEF, netlist, SDC
+``signoff``              ``build/signoff/bifpn_neck``            the whole sign-off and the own layout checks
+``macro-pin-timing``     ``build/flow/macro_pin_timing.*.log``   setup and hold at the SRAM pins, on the
+                                                                 parasitics of the whole sign-off run
 ``clean``                                                        removes ``build/flow``
 =======================  ======================================  ==========================================
 
@@ -73,7 +85,12 @@ early                            about 4 min
 ===============================  ======================================
 
 Rebuilding every stage from synthesis with ``make cts-timing`` took
-12 min 25 s. Routing has not been run.
+12 min 25 s. With 8 threads on the frozen RTL (commit ``0f19db3``), CI on a
+clean clone ran ``make ci`` in 41 minutes: placement about 3 minutes, the
+clock tree about 5, global route and repair about 6, detailed routing up to its
+limit of ``ROUTE_TIME_LIMIT`` = 1,800 s, and fill and the GDS about 2. The whole
+sign-off run on that layout had reached DRC after 54 minutes, and its DRC
+decks were still running 90 minutes in.
 
 Design description
 ------------------

@@ -9,3 +9,14 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_gcells,drc,cell_
 06,1a35438,placement,-1.007,-1.0,0.049,,,2.644,139643,06-placement-requant-stage.rst
 07,08d6573,placement,0.276,0.0,0.049,,,2.652,139946,07-placement-second-repair.rst
 08,6e2fb7e,placement (CI),0.276,0.0,0.049,,,2.652,139946,08-ci-clean-clone.rst
+09,85f042e,clock tree,-0.170,-1.4,0.100,,,,,09-first-route.rst
+09,85f042e,route (time limit),-5.021,-948.9,-0.266,121961,332945,2.821,,09-first-route.rst
+10,working tree,placement (floorplan trial 10),0.419,0.0,0.049,48620,,2.301,,10-floorplan-channels.rst
+11,855638f,synthesis,-1.607,-397.7,,,,1.886,120778,11-area-cuts.rst
+12,1b89c25,placement (CI),0.419,0.0,0.049,,,2.301,120778,12-first-signoff.rst
+12,1b89c25,clock tree (CI),0.150,0.0,0.100,,,,,12-first-signoff.rst
+12,1b89c25,route (CI),0.056,0.0,-0.175,51640,3086,,,12-first-signoff.rst
+12,0f19db3,placement (CI),0.455,0.0,0.049,,,2.297,120778,12-first-signoff.rst
+12,0f19db3,clock tree (CI),0.190,0.0,0.100,,,,,12-first-signoff.rst
+12,0f19db3,route (CI),0.154,0.0,-0.182,46547,1422,2.455,,12-first-signoff.rst
+12,0f19db3,whole sign-off,-1.675,-59.5,-0.337,,837,2.455,,12-first-signoff.rst
