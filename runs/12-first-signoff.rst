@@ -83,10 +83,10 @@ typical and fast corners. Excerpts of its log:
    FAIL  routing      opens: net847; 837 shorts; Metal2 spacing 170, Metal2 shorts 313,
                       Metal5 shorts 778 (mostly signal against the supply straps) ...
 
-DRC had not finished when this record was written, 90 minutes into the run:
-the density deck was done, three of the six extra decks had passed with no
-marker, and the kit's main deck and three extra decks were still running. The
-density deck found 13 markers: the whole-die density of Metal2 (26.48%),
+DRC had not finished when this record was written, 100 minutes into the run:
+the density and well decks were done, four of the six extra decks had passed
+with no marker, and the kit's main deck (run in tiles) and two extra decks were
+still running. The density deck found 13 markers: the whole-die density of Metal2 (26.48%),
 Metal3 (32.68%), Metal4 (33.92%) and Metal5 (32.41%) is below the minimum of
 35% (M2.j to M5.j), with eight windows of M2Fil.h and one of M5Fil.h. Activ
 (35.11%), GatPoly (17.69%), Metal1 (36.68%), TopMetal1 (58.62%) and TopMetal2
