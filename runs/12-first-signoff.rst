@@ -83,9 +83,9 @@ typical and fast corners. Excerpts of its log:
    FAIL  routing      opens: net847; 837 shorts; Metal2 spacing 170, Metal2 shorts 313,
                       Metal5 shorts 778 (mostly signal against the supply straps) ...
 
-DRC had not finished when this record was written, 100 minutes into the run:
-the density and well decks were done, four of the six extra decks had passed
-with no marker, and the kit's main deck (run in tiles) and two extra decks were
+DRC had not finished when this record was written, 108 minutes into the run:
+the density and well decks were done, five of the six extra decks had passed
+with no marker, and the kit's main deck (run in tiles) and one extra deck were
 still running. The density deck found 13 markers: the whole-die density of Metal2 (26.48%),
 Metal3 (32.68%), Metal4 (33.92%) and Metal5 (32.41%) is below the minimum of
 35% (M2.j to M5.j), with eight windows of M2Fil.h and one of M5Fil.h. Activ

@@ -37,7 +37,7 @@ Figures from the commit and run named in each row.
 | static IR drop | 1.6% at the measured peak | 0.32% on VDD (3.82 mV), 0.30% on VSS, at 213 mW | whole sign-off, `runs/12` |
 | grid current density | under 70% of the LEF DC limit | worst 23.3% (VSS Metal1) | `scripts/current_density.py` on the sign-off IR run |
 | antennas | none | 208 nets | whole sign-off, `runs/12` |
-| DRC, LVS | clean | LVS: 23 shorts and one open from the unclosed route; DRC: density below the 35% minimum on Metal2 to Metal5 (26.5 to 33.9%), the well deck and four of six extra decks clean, the main deck not finished when the session ended | whole sign-off, `runs/12` |
+| DRC, LVS | clean | LVS: 23 shorts and one open from the unclosed route; DRC: density below the 35% minimum on Metal2 to Metal5 (26.5 to 33.9%), the well deck and five of six extra decks clean, the main deck not finished when the session ended | whole sign-off, `runs/12` |
 | router | no violation | 1,422 violations left at the time limit | CI on a clean clone, commit `0f19db3` |
 | fill, density | inserted, met | 212,204 fill shapes; density met for Activ, GatPoly, Metal1 and TopMetal1-2, missed on Metal2 to Metal5 | `runs/12` |
 | decap | at least 4% of cell area | 6.02% | `make check-layout`, `runs/12` |
