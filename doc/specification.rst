@@ -221,3 +221,21 @@ sign-off or flow report, a design review finding or a failing test, and the
 commit that makes it names that reason. The outline that follows from the
 frozen RTL is derived in ``doc/floorplan.rst``: 3,016 x 2,320 um, the 7 mm2
 limit, since the cells at 62% utilization would need 7.67 mm2.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - ``fout_tx`` keeps each FIFO entry and tile tag in a register of its own
+       generate block instead of an array, and its read position as a one-hot
+       ring, so the output multiplexer is an AND-OR of registered selects.
+       Synthesis gives 120,733 cells, 18,600 flip-flops and 1.885 mm2, and the
+       layer still takes 229,213 cycles.
+     - The sign-off check of the final netlist against the RTL could not read
+       the RTL (``$mem_v2`` cells of the two arrays, written by 28 and 4 gated
+       clocks, which no memory mapping takes), and the slowest path at slow
+       was the read pointer's decode into that multiplexer, -1.675 ns to
+       ``fout_tdata`` (whole sign-off, runs/12).

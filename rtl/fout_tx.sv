@@ -45,11 +45,11 @@ module fout_tx (
   // Word FIFO
   logic                    word_keep;
   logic                    word_first;
-  logic [65:0]             fifo_entry [DEPTH];
+  logic [DEPTH-1:0][65:0]  entry_words;
+  logic [DEPTH-1:0]        read_select;
+  logic [65:0]             head_word;
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer_next;
-  logic [POINTER_BITS-1:0] read_pointer_next;
   logic [POINTER_BITS:0]   fifo_count;
   logic [POINTER_BITS:0]   count_kept;
   logic [POINTER_BITS:0]   fifo_count_next;
@@ -71,17 +71,28 @@ module fout_tx (
       .gated_clk   (entry_clk)
     );
 
+    logic [65:0] word;
+
     always_ff @(posedge entry_clk) begin
-      fifo_entry[entry] <= {word_first, out_row_last, out_data};
+      word <= {word_first, out_row_last, out_data};
+    end
+
+    assign entry_words[entry] = word;
+  end
+
+  // The read position is kept one-hot, so the output multiplexer is an AND-OR
+  // of registered selects with no pointer decode ahead of it.
+  always_comb begin
+    head_word = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_word = head_word | (entry_words[entry] & {66{read_select[entry]}});
     end
   end
 
-  assign {head_first, head_last, head_data} = fifo_entry[read_pointer];
+  assign {head_first, head_last, head_data} = head_word;
 
   assign write_pointer_next = (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0
                               : write_pointer + 1'b1;
-  assign read_pointer_next = (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0
-                             : read_pointer + 1'b1;
 
   // fout_tready comes late, so it only selects between two counts.
   assign count_kept = fifo_count + word_keep;
@@ -90,14 +101,14 @@ module fout_tx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= DEPTH'(1);
       fifo_count <= '0;
     end else begin
       if (word_keep) begin
         write_pointer <= write_pointer_next;
       end
       if (port_load) begin
-        read_pointer <= read_pointer_next;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       fifo_count <= fifo_count_next;
     end
@@ -106,7 +117,7 @@ module fout_tx (
   // Tile FIFO
   logic                         tile_write;
   logic                         tile_read;
-  logic [13:0]                  tile_entry [TILE_DEPTH];
+  logic [TILE_DEPTH-1:0][13:0]  tile_words;
   logic [TILE_POINTER_BITS-1:0] tile_write_pointer;
   logic [TILE_POINTER_BITS-1:0] tile_read_pointer;
   logic [2:0]                   head_node;
@@ -127,12 +138,16 @@ module fout_tx (
       .gated_clk   (entry_clk)
     );
 
+    logic [13:0] tag;
+
     always_ff @(posedge entry_clk) begin
-      tile_entry[entry] <= {out_node, out_row, out_pixel[5:4], out_og};
+      tag <= {out_node, out_row, out_pixel[5:4], out_og};
     end
+
+    assign tile_words[entry] = tag;
   end
 
-  assign {head_node, head_row, head_segment, head_og} = tile_entry[tile_read_pointer];
+  assign {head_node, head_row, head_segment, head_og} = tile_words[tile_read_pointer];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
