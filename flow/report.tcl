@@ -17,7 +17,7 @@ if {$::clock_tree_built} {
 }
 # Routed stages (5_route and later) are extracted, the others estimated
 if {[string index $stage 0] >= 5} {
-  extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
+  extract_routed $report_base.spef
 } else {
   estimate_parasitics -placement
 }

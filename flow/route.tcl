@@ -27,10 +27,6 @@ set_macro_extension 2
 # A congested route can be carried on to a dirty layout with ROUTE_ALLOW_CONGESTION=1,
 # and a time limit in seconds (ROUTE_TIME_LIMIT) ends detailed routing with faults left.
 set allow_congestion [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)}]
-set route_options {}
-if {[info exists ::env(ROUTE_TIME_LIMIT)] && $::env(ROUTE_TIME_LIMIT) > 0} {
-  set route_options [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
-}
 file mkdir $build_dir/reports
 global_route -congestion_report_file $build_dir/reports/5_route.congestion.rpt -verbose \
   {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
@@ -66,23 +62,21 @@ set decap_share 0.06
 # which go again until the final fill after routing.
 filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set cell_area 0.0
+set decap_area 0.0
 set decaps {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight])}]
   if {[string match DECAP_* [$inst getName]]} {
     if {[string match sg13g2_decap_* [$master getName]]} {
       lappend decaps $inst
+      set decap_area [expr {$decap_area + $area}]
     } else {
       odb::dbInst_destroy $inst
     }
   } elseif {![$master isFiller] && ![$master isBlock]} {
-    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+    set cell_area [expr {$cell_area + $area}]
   }
-}
-set decap_area 0.0
-foreach inst $decaps {
-  set master [$inst getMaster]
-  set decap_area [expr {$decap_area + [$master getWidth] * double([$master getHeight])}]
 }
 set keep [expr {min(1.0, $decap_share * $cell_area / $decap_area)}]
 set kept 0
@@ -99,26 +93,14 @@ puts [format "route: %d of %d decap cells kept" $kept [llength $decaps]]
 connect_supplies
 
 # Detailed route
-detailed_route -output_drc $build_dir/reports/5_route.drc.rpt -verbose 1 {*}$route_options
-filler_placement -prefix FILL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+detailed_route -output_drc $build_dir/reports/5_route.drc.rpt -verbose 1 {*}[route_time_options]
+filler_placement -prefix FILL_ $fill_cells
 connect_supplies
-set antenna_nets [check_antennas -report_file $build_dir/reports/5_route.antenna.rpt]
-
-# Router faults and antenna nets for the CI gate, in the form of the floorplan check
-set report [open $build_dir/reports/5_route.drc.rpt]
-set router_faults [regexp -all -line {^violation type:} [read $report]]
-close $report
-set checks [open $build_dir/reports/5_route.checks w]
-puts $checks [format "%s router_drc: %d violations left by detailed routing" \
-  [expr {$router_faults == 0 ? "PASS" : "FAIL"}] $router_faults]
-puts $checks [format "%s antenna: %d nets break an antenna rule" \
-  [expr {$antenna_nets == 0 ? "PASS" : "FAIL"}] $antenna_nets]
-puts $checks [expr {$router_faults == 0 && $antenna_nets == 0 ? "PASS routing checks" : "FAIL routing checks"}]
-close $checks
+write_route_checks $build_dir/reports/5_route
 
 write_def $build_dir/5_route.def
 
-extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
+extract_routed $build_dir/5_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

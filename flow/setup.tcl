@@ -107,3 +107,37 @@ proc load_stage {def_file} {
   set_dont_use $::dont_use_cells
   connect_supplies
 }
+
+# Routed stages
+# The timer sees extracted wires only once they are read back from SPEF, so every
+# routed stage writes its extraction and reads it again.
+proc extract_routed {spef_file} {
+  extract_parasitics -ext_model_file $::rc_rules -allow_connection_faults
+  write_spef $spef_file
+  read_spef $spef_file
+}
+
+proc route_time_options {} {
+  if {[info exists ::env(ROUTE_TIME_LIMIT)] && $::env(ROUTE_TIME_LIMIT) > 0} {
+    return [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
+  }
+  return {}
+}
+
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Router faults and antenna nets of a routed stage for the CI gate, in the form
+# of the floorplan check, from STAGE.drc.rpt of its detailed route
+proc write_route_checks {stage_base} {
+  set antenna_nets [check_antennas -report_file $stage_base.antenna.rpt]
+  set report [open $stage_base.drc.rpt]
+  set router_faults [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  set checks [open $stage_base.checks w]
+  puts $checks [format "%s router_drc: %d violations left by detailed routing" \
+    [expr {$router_faults == 0 ? "PASS" : "FAIL"}] $router_faults]
+  puts $checks [format "%s antenna: %d nets break an antenna rule" \
+    [expr {$antenna_nets == 0 ? "PASS" : "FAIL"}] $antenna_nets]
+  puts $checks [expr {$router_faults == 0 && $antenna_nets == 0 ? "PASS routing checks" : "FAIL routing checks"}]
+  close $checks
+}

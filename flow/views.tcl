@@ -10,15 +10,14 @@ set ::clock_tree_built 1
 set corner $::env(VIEW_CORNER)
 load_stage $build_dir/6_final.def
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
-
 set view_dir $build_dir/views
 file mkdir $view_dir
+extract_routed $view_dir/$design.$corner.spef
 write_timing_model -library_name ${design}_$corner -corner $corner $view_dir/${design}_$corner.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-  write_spef $view_dir/$design.spef
+  file copy -force $view_dir/$design.$corner.spef $view_dir/$design.spef
   write_verilog $view_dir/$design.v
   write_sdc $view_dir/$design.sdc
 }
