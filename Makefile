@@ -121,7 +121,7 @@ ci-layout: $(PLACE_DEF) place-timing
 	$(PYTHON) scripts/ci_gate.py timing $(BUILD)/reports/3_place.timing
 	$(MAKE) early
 	$(MAKE) gds final-timing
-	$(PYTHON) scripts/ci_gate.py checks $(BUILD)/reports/5_route.checks route
+	$(PYTHON) scripts/ci_gate.py checks $(BUILD)/reports/5_eco.checks route
 	-$(MAKE) check-layout
 	$(PYTHON) scripts/ci_gate.py checks $(BUILD)/check_layout.log layout
 	$(PYTHON) scripts/ci_gate.py timing $(BUILD)/reports/6_final.timing

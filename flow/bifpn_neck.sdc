@@ -116,7 +116,16 @@ if {!$test_clocks} {
   # synchronizer, so only a bound on the wire to the first stages is kept.
   set resets [get_ports {rst_core_n rst_reg_n}]
   set_max_delay -ignore_clock_latency -from $resets 5.0
-  set_false_path -hold -from $resets
+  if {$mode eq "flow"} {
+    # In shift and capture the tester drives the resets at the scan timing, at the
+    # mean clock arrival, and the rst_reg_n synchronizer's clock comes 0.10 ns later
+    # at the fast corner, with the port wired straight to its first stage (runs/12).
+    # Keeping 0.6 ns on both resets to their first stages lets hold repair cover
+    # the removal checks of the test modes.
+    set_min_delay -ignore_clock_latency -from $resets 0.6
+  } else {
+    set_false_path -hold -from $resets
+  }
 
   # Register handshake between the two clocks
   # Every transfer is a four-phase handshake through two-flop synchronizers, and the

@@ -129,14 +129,14 @@ puts "floorplan: array band [format %.1f $band_bottom] to [format %.1f $band_top
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 20
 
 # The vertical channels carry the front end across the lb2 row and the array's
-# wires across the second and third weight rows. Where they pass these rows they
-# are kept free of cells, since cell pins there would take the tracks that the
-# crossing wires need.
+# wires across the second and third weight rows and the upper partial-sum row.
+# Where they pass these rows they are kept free of cells, since cell pins there
+# would take the tracks that the crossing wires need.
 foreach index {1 2} {
   set gap_left [expr {[column_x $index] - $macro_column_gap}]
   set gap_right [column_x $index]
   foreach {low high} [list $south_second [expr {$south_second + $single_height}] \
-      $north_third [expr {$north_second + $single_height}]] {
+      $psum_upper [expr {$north_second + $single_height}]] {
     odb::dbBlockage_create $block [expr {round($gap_left * $dbu)}] [expr {round($low * $dbu)}] \
       [expr {round($gap_right * $dbu)}] [expr {round($high * $dbu)}]
   }
@@ -152,6 +152,12 @@ set soft [odb::dbBlockage_create $block [expr {round(($core_left + $wgt_load_len
   [expr {round($channel_bottom * $dbu)}] [expr {round(([column_x 2] + $macro_width) * $dbu)}] \
   [expr {round($north_first * $dbu)}]]
 $soft setSoft
+
+# Read channel under the third weight row: placement kept out, as in the wgt_load channel
+set read_soft [odb::dbBlockage_create $block [expr {round($core_left * $dbu)}] \
+  [expr {round(($north_third - $weight_lower_channel) * $dbu)}] [expr {round(([column_x 2] + $macro_width) * $dbu)}] \
+  [expr {round($north_third * $dbu)}]]
+$read_soft setSoft
 
 # Keep-out in the north-east corner: no rows, no cells and no wires on Metal1 to Metal5
 set keepout_left [expr {$die_width - $keepout_size}]
