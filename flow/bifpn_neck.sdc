@@ -75,6 +75,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# The flow repairs to a slew well inside the Liberty limits, so that long wires
+# are buffered before a detour at routing makes them slow.
+if {$mode eq "flow"} {
+  set_max_transition 1.2 [current_design]
+}
+
 source /opt/signoff/sdc.tcl
 
 if {!$test_clocks} {

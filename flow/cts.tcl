@@ -121,7 +121,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Timing repair. The SRAM data and mask inputs want extra hold margin.
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose

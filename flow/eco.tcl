@@ -22,7 +22,8 @@ set hold_margin 0.05
 
 # The round frees the filler sites, repairs with buffers and sizing on the
 # extracted wires, and routes again the nets whose cells are new, resized or
-# moved. Every other cell is locked while the new ones are legalized.
+# moved. With the old cells locked, the repair found no room for its buffers
+# and sizes (runs/13), so legalization may move them by a few sites.
 if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -31,31 +32,44 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
     }
   }
   set before [dict create]
-  set locked {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked [$inst getName]
-    }
   }
 
   global_route -start_incremental
+
+  # Earlier repairs string buffers in chains along fanout nets, and a repair on
+  # the extracted wires sets such paths apart as out of reach. The buffers on
+  # the failing paths are taken out, so that repair_design rebuilds those nets
+  # as trees. Their wires are routed again.
+  set paths_report $build_dir/reports/5_eco.paths.rpt
+  report_checks -path_delay max -slack_max 0.0 -group_path_count 500 -endpoint_path_count 1 > $paths_report
+  set handle [open $paths_report]
+  set chain [lsort -unique [regexp -all -inline {rebuffer\d+(?=/X )} [read $handle]]]
+  close $handle
+  set chain_nets {}
+  foreach name $chain {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend chain_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  if {[llength $chain] > 0} {
+    remove_buffers {*}$chain
+  }
+  foreach net_name [lsort -unique $chain_nets] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $chain] buffers taken off the failing paths"
+
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
-  set legal [expr {![catch {detailed_placement}]}]
-  foreach name $locked {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  # Where a new cell finds no gap among the locked ones, its neighbours move too
-  if {!$legal} {
-    puts "eco: no room for every new cell among the locked ones, so the old cells may move"
-    detailed_placement
-  }
+  detailed_placement
 
   set changed 0
   set rerouted 0

@@ -23,8 +23,10 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 10.0 -pitch $top
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 3
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# SRAMs: Metal5 straps across their upright Metal4 supply pins, joined to TopMetal1
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -grid_over_boundary -halo 2.0
+# SRAMs: Metal5 straps across their upright Metal4 supply pins, joined to TopMetal1.
+# Where a TopMetal1 strap crosses a macro edge, pdngen still carries the Metal5
+# strap under it past the edge, which flow/route.tcl deals with.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -halo 2.0
 add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -spacing 17.8 -pitch 40.0 -offset 10.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -14,9 +14,11 @@ stitch_scan_chains
 global_placement -incremental -timing_driven -density 0.70 -random_seed 1
 estimate_parasitics -placement
 
-# Electrical repair builds the scan_en and reset trees too
+# Electrical repair builds the scan_en and reset trees too. Routed paths come
+# out up to 1 ns slower than this estimate (runs/13), so setup repair keeps
+# 0.3 ns in hand here and after the clock tree.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.3
 detailed_placement
 
 # Legalization in the crowded rows moves cells far enough to leave weak
@@ -24,7 +26,7 @@ detailed_placement
 # legal placement.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.3
 detailed_placement
 check_placement -verbose
 global_connect

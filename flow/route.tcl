@@ -92,6 +92,65 @@ foreach inst $decaps {
 puts [format "route: %d of %d decap cells kept" $kept [llength $decaps]]
 connect_supplies
 
+# Supply vias at the macro edges
+# Where a TopMetal1 strap crosses a macro edge, an SRAM strap on Metal5 runs under
+# it up to the strap's far side, and a rail's via stack beside the macro lands on
+# or next to it. Their TopMetal1 vias then overlap or stand too close, and so do
+# their Metal5 shapes. Such a rail stack is taken out. The rail keeps its stacks
+# under the other straps, and the strap keeps its own via. This is done here, once
+# the cells are placed, because the placement's repair weighs the rails' drop.
+proc top_via_boxes {net} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via ne "NULL" && [[$via getTopLayer] getName] eq "TopMetal1"} {
+        lappend boxes $box
+      }
+    }
+  }
+  return $boxes
+}
+
+set block [ord::get_db_block]
+set clearance [expr {round(0.5 * [$block getDefUnits])}]
+set strap_via_height [expr {round(2.2 * [$block getDefUnits])}]
+set removed_stacks 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set strap_vias {}
+  set rail_vias {}
+  foreach box [top_via_boxes $net] {
+    if {[$box getDY] >= $strap_via_height} {
+      lappend strap_vias $box
+    } else {
+      lappend rail_vias $box
+    }
+  }
+  set doomed {}
+  foreach rail $rail_vias {
+    foreach strap $strap_vias {
+      if {[$rail xMin] < [$strap xMax] + $clearance && [$rail xMax] > [$strap xMin] - $clearance &&
+          [$rail yMin] < [$strap yMax] + $clearance && [$rail yMax] > [$strap yMin] - $clearance} {
+        lappend doomed [$rail getViaXY]
+        break
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [$box getViaXY] in $doomed} {
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+  incr removed_stacks [llength $doomed]
+}
+puts "route: $removed_stacks rail via stacks taken out beside the SRAM straps at macro edges"
+
 # Detailed route
 detailed_route -output_drc $build_dir/reports/5_route.drc.rpt -verbose 1 {*}[route_time_options]
 filler_placement -prefix FILL_ $fill_cells
