@@ -115,6 +115,12 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The kit's main DRC deck and its density rules. The extra rule decks are left out,
+# as a release run leaves them out above 10,000 cells; on the layout of runs/12
+# five of the six ran clean, and the sixth had not ended after 78 minutes.
+[decks]
+extra_rules = false
+
 # Supply taps: five on each TopMetal2 strap of the horizontal centre line, 0.5 mm apart
 [power.sources]
 VDD = [["TopMetal2", 508.0, 1145.0], ["TopMetal2", 1008.0, 1145.0], ["TopMetal2", 1508.0, 1145.0], ["TopMetal2", 2008.0, 1145.0], ["TopMetal2", 2508.0, 1145.0]]
