@@ -27,8 +27,8 @@ target                   writes                                  what it does
 ``cts``                  ``build/flow/4_cts.def``                register tree, SRAM clock branch, repair
 ``route``                ``build/flow/5_route.def``              spare cells, global route and repair, antenna
                                                                  diodes, decap, detailed route (time limit)
-``eco``                  ``build/flow/5_eco.def``                timing ECO on the routed database, only when
-                                                                 the router left no faults
+``eco``                  ``build/flow/5_eco.def``                timing ECO on the extracted routed database,
+                                                                 when setup or hold misses
 ``final``                ``build/flow/6_final.def``              metal fill, final netlist, spare-cell list
 ``gds``                  ``build/flow/bifpn_neck.gds``           the final DEF merged with the kit's layouts
 ``final-timing``         ``build/flow/reports/6_final.timing``   extracted setup and hold of the final layout
@@ -42,6 +42,16 @@ target                   writes                                  what it does
 
 ``check-floorplan`` and ``early`` exit with 1 when a check fails. Any target
 can be run from a clean checkout, and builds what it needs.
+
+Every routed stage times the layout on its own extraction, which
+``extract_routed`` in ``flow/setup.tcl`` writes to SPEF and reads back, since
+the timer sees no extracted wires before that. The ECO round runs when setup
+or hold misses on those wires by more than a margin (0.15 ns of setup and
+0.05 ns of hold, for the 12% of wire capacitance that sign-off adds at slow and
+takes off at fast). It takes the buffers off the failing paths, so that
+``repair_design`` buffers those nets afresh as trees, repairs setup and hold,
+legalizes, and routes again the nets of every cell that is new, resized or
+moved.
 
 ``make equivalence`` proves the placed netlist (``3_place.def``, scan flops
 stitched) equal to the RTL of ``design.json``, with ``scan_en`` and
@@ -133,6 +143,94 @@ repair (which buffers ``scan_en`` and the resets) and setup repair follow.
 Until the clock tree is built, timing takes the SRAM clock pins as 1.3 ns early
 (``doc/clocking.rst``).
 
+Metal fill
+----------
+
+``flow/finish.tcl`` fills Metal1 to TopMetal2 with ``density_fill`` and our
+rules in ``flow/fill.json``. The tool does not see the routing blockages of the
+keep-out, so it is called on two rectangles that leave the keep-out out (west
+of it over the whole height, and below it), 1 um clear of the keep-out and
+0.5 um inside the die edge. The core margin is filled too, because Metal2 needs
+that area. ``density_fill`` leaves the SRAMs free on Metal1 to Metal4, and only
+Metal5 and the top metals take fill over them. Shapes are given as width
+across the preferred direction and height along it, and the tool places them
+in the order of the file, so each list runs from the largest shape to the
+smallest.
+
+The kit's rules and the values we designed to:
+
+==================================  =================  ===================================
+rule                                kit                fill.json
+==================================  =================  ===================================
+MFil.a1, min. filler width          1.00 um            1.1 um
+MFil.a2, max. filler width          5.00 um            5 um
+MFil.b, min. filler space           0.42 um            0.44 um (Metal2, Metal3),
+                                                       0.6 um (Metal1, Metal4), 1.0 um
+                                                       (Metal5)
+MFil.c, min. space to Metal(n)      0.42 um            0.45 um (Metal2), 0.5 um (Metal3),
+                                                       1.0 um (Metal1, Metal4, Metal5)
+M1.j to M5.k, global density        35% to 60%         see the results below
+MFil.h and MFil.k, any 800 um       25% to 75%         see the results below
+window
+TM1Fil.a, a1 and TM2Fil.a, a1       5 to 10 um wide    5 x 5, 5 x 10 and 10 x 10 um
+TM1Fil.b, TM2Fil.b, filler space    3.0 um             3.5 um (TopMetal1), 5.0 um
+                                                       (TopMetal2)
+TM1Fil.c, TM2Fil.c, space to metal  3.0 um             3.5 um
+TM1.c, TM1.d and TM2.c, TM2.d       25% to 70%         see the results below
+==================================  =================  ===================================
+
+The SRAMs cover half of the 7.0 mm2 die, so the global minimum on Metal2 to
+Metal4 must come from the other half. On the routed layout there, Metal2 is
+mostly upright wires on the 0.48 um tracks, with gaps between them too narrow
+for the platform's 5 x 2 um shapes 1.0 um clear of metal. That fill brought
+Metal2 from 25.6% to 26.5% only. We measured the area left to fill on each
+layer as the die without the keep-out (and without the SRAMs on Metal1 to
+Metal4), less the drawn metal grown by 0.42 um, keeping only places at least 1
+um wide. It is 8.5% of the die on Metal1, 15.1% on Metal2, 9.7% on Metal3,
+19.2% on Metal4 and 50.9% on Metal5. Metal2 needs 9.4% of the die in fill to
+reach 35%, which is most of what it has, so its fill has to sit in the gaps
+between wires. For example, a gap between two wires five tracks apart is 5 x
+0.48 - 0.2 = 2.2 um wide, and leaves 1.3 um for fill at 0.45 um from both, room
+for a 1.1 um shape. Metal2 and Metal3 therefore take 61 shapes, every width of
+{1.1, 1.4, 1.6, 2, 2.4, 2.7, 3, 3.5, 4, 4.5, 5} um with every height of {1.1,
+1.25, 1.5, 1.75, 2, 2.5, 3, 3.5, 4, 4.5, 5} um that is not smaller than it.
+Their spaces are kept close to the rules. In trials on the same layout, 0.5 um
+to metal took Metal2 from 35.5% to 33.6%, 0.48 um between fills took it to
+33.9%, and 0.42 um for both gave 35.3%. Metal1, Metal4 and Metal5 have room to
+spare, so they take a list of 20 shapes from 1.1 x 1.1 um to 5 x 5 um, 1.0 um
+from metal. The wider space there adds less capacitance to the signal wires,
+and on Metal5 it also keeps the fill over the SRAMs well under the window
+maximum.
+
+Results on the routed layout that the whole sign-off judged (``5_eco.def`` of
+the CI run on ``fb5b53a``), measured with the density deck of the kit:
+
+===========  ===============  ==============  ====================
+layer        platform fill    our fill        rule
+===========  ===============  ==============  ====================
+Metal1       36.68%           39.58%          35% to 60%
+Metal2       26.48%           35.51%          35% to 60%
+Metal3       32.68%           37.49%          35% to 60%
+Metal4       33.92%           38.46%          35% to 60%
+Metal5       32.41%           41.56%          35% to 60%
+TopMetal1    58.62%           59.20%          25% to 70%
+TopMetal2    51.50%           49.73%          25% to 70%
+===========  ===============  ==============  ====================
+
+The deck found no violation, so every 800 um window also passed MFil.h and
+MFil.k. With the platform's fill, M2Fil.h had failed in eight windows and
+M5Fil.h in one. The fill tables of the main deck (MFil.a2, MFil.c and the top
+metal rules) were clean on the whole die. The extra deck (with MFil.a1, MFil.b,
+TM1Fil.a and TM1Fil.b) was run on five windows of 80 to 250 um, over logic, a
+channel, an SRAM, the die edge and the corner of the keep-out. It reported fill
+only where the window cut a shape. In the same windows the metal tables of the
+main deck, which check drawn metal only, found nothing but cut wires, one
+Metal2 spacing fault of the route (at 832.2, 629.8 um) and Metal1 widths inside
+an SRAM, and the last two are in the layout without our fill as well. Metal2
+meets its minimum by 0.5 points only, and a later route can move that. With
+these rules ``finish.tcl`` takes 25 s (15 s of it in ``density_fill``) and the
+GDS merge 22 s, with 4 threads.
+
 Layout checks
 -------------
 
@@ -177,3 +275,6 @@ finds the shapes in the DEF and the LEFs. A wire segment takes the narrower side
 of the narrowest supply shape that holds it, which errs on the high side, and a
 via's current is taken as shared evenly by its cuts. Resistors that lie wholly
 inside the cells' own supply pins are counted and left out.
+On the layout of commit ``e220e6e`` the whole sign-off of ``runs/14`` found every
+metal density rule met with these rules. Only the global Activ density
+(AFil.g, 35%) misses, since the flow places no Activ fill.
