@@ -132,12 +132,19 @@ two columns and 281 um in the third, and it opens into the east strip.
 
 Rows are cut 6 um short of each macro edge, and fill the channels between the
 macro columns. Where the vertical channels pass the row of ``lb2``, ``lb3`` and
-``big1``, and the second and third weight rows, they have placement blockages.
-Most wires between the front-end channels, and between the ``wgt_load`` channel
-and the band, cross there, and cells in these stretches would take the Metal2
-and Metal4 tracks that the wires need. The blockages take 0.14 mm2 of rows.
-Blocking the stretch beside the lower partial-sum row as well made the route
-worse, since the vertical channel there then filled with wires of its own.
+``big1``, and from the upper partial-sum row up to the top of the second weight
+row, they have placement blockages. Most wires between the front-end channels,
+and between the ``wgt_load`` channel, the read channel and the band, cross
+there, and cells in these stretches would take the Metal2 and Metal4 tracks
+that the wires need. Blocking the stretch beside the lower partial-sum row as
+well made the route worse, since the vertical channel there then filled with
+wires of its own.
+
+The read channel has a soft placement blockage over its whole length. Before
+it, ``requant`` spread into the channel and into the vertical channel beside the
+upper partial-sum row, where the read data of ``pw6`` and ``pw7`` and the wires
+coming down from the ``wgt_load`` channel meet, and most of the router's faults
+gathered in that junction (``runs/13``).
 
 The ``wgt_load`` channel has a soft placement blockage from 400 um east of the
 core edge to the end of the third column. Six weight macros send their read data

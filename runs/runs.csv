@@ -20,3 +20,8 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_gcells,drc,cell_
 12,0f19db3,clock tree (CI),0.190,0.0,0.100,,,,,12-first-signoff.rst
 12,0f19db3,route (CI),0.154,0.0,-0.182,46547,1422,2.455,,12-first-signoff.rst
 12,0f19db3,whole sign-off,-1.675,-59.5,-0.337,,837,2.455,,12-first-signoff.rst
+13a,working tree,route and ECO,-2.985,,0.077,41603,111,,,13-route-closure.rst
+13b,working tree,route and ECO,-0.990,,0.074,,111,2.335,,13-route-closure.rst
+13c,e220e6e,placement (CI),0.451,0.0,0.049,,,2.335,120733,13-route-closure.rst
+13c,e220e6e,route and ECO (CI),-0.989,-17.9,0.066,49613,0,2.466,,13-route-closure.rst
+14,e220e6e,whole sign-off,-0.792,-8.7,0.003,,0,2.466,,14-whole-signoff.rst

@@ -11,89 +11,89 @@ block. The design holds 24 SRAM macros and about 121,000 cells after synthesis.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed layout of commit `0f19db3` (`runs/12`), Metal1 to
+The picture shows the routed layout of commit `e220e6e` (`runs/13`), Metal1 to
 Metal3: the 24 SRAMs in three columns with channels between them, the
 pointwise weights in the north, the partial sums around the central array band,
 the line buffers in the south, the logic in the channels and the east strip,
 and the keep-out in the north-east corner.
 
-**Status: not signed off.** The RTL is frozen at commit `855638f`, and the flow
-runs from a clean checkout through routing, fill and the merged GDS. The layout
-is still congested: detailed routing ends at its time limit with router faults
-left, so routing, LVS, antennas and the timing that rests on the detours fail.
-Utilization misses its target, and the fill is too sparse on Metal2 to Metal5.
-The static IR drop and the grid current density are within their limits. Every
-miss is listed with its figure in `signoff/pending`.
+**Status: not signed off.** The route now closes: the router leaves no fault,
+and sign-off finds no antenna, routing, LVS or main-deck DRC fault. Setup at
+the slow corner still misses by 0.79 ns on 37 endpoints (the adder trees of the
+pointwise dot products and the depthwise first stage), recovery by 0.05 ns on
+5 reset endpoints, and port skew by 0.10 ns on 3 input registers. Utilization
+misses its target. Every miss is listed with its figure in `signoff/pending`.
+The RTL was frozen at `855638f`; one later change to `fout_tx` has its reason
+in `doc/specification.rst`.
 
 ## Targets
 
-Figures from the commit and run named in each row.
+Figures from the commit and run named in each row. "Whole sign-off" is the run
+of `runs/14` on the layout of commit `e220e6e` with the metal fill of
+`flow/fill.json`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| layer time | at most 230,000 cycles | 229,213 cycles | bench `workload`, whole sign-off, commit `0f19db3` |
-| setup, every mode, slow corner | met | missed: -1.675 ns in `func` and `mbist` (137 endpoints, `fout_tx` read and SRAM paths) | whole sign-off, `runs/12` |
-| hold, every mode and corner | met | missed: -0.337 to -0.315 ns (7 to 30 endpoints, `fout_tx` FIFO scan paths); removal -0.032 to -0.069 ns at the `rst_reg_n` synchronizer in `shift` and `capture` | whole sign-off, `runs/12` |
-| static IR drop | 1.6% at the measured peak | 0.32% on VDD (3.82 mV), 0.30% on VSS, at 213 mW | whole sign-off, `runs/12` |
-| grid current density | under 70% of the LEF DC limit | worst 23.3% (VSS Metal1) | `scripts/current_density.py` on the sign-off IR run |
-| antennas | none | 208 nets | whole sign-off, `runs/12` |
-| DRC, LVS | clean | LVS: 23 shorts and one open from the unclosed route; DRC: density below the 35% minimum on Metal2 to Metal5 (26.5 to 33.9%), the well deck and five of six extra decks clean, the main deck not finished when the session ended | whole sign-off, `runs/12` |
-| router | no violation | 1,422 violations left at the time limit | CI on a clean clone, commit `0f19db3` |
-| fill, density | inserted, met | 212,204 fill shapes; density met for Activ, GatPoly, Metal1 and TopMetal1-2, missed on Metal2 to Metal5 | `runs/12` |
-| decap | at least 4% of cell area | 6.02% | `make check-layout`, `runs/12` |
-| spare cells | 1% of instances, one group within 250 um | 1.03%, 123 groups, worst 201 um, inputs tied | `make check-layout`, `runs/12` |
+| layer time | at most 230,000 cycles | 229,213 cycles | bench `workload`, whole sign-off |
+| setup, every mode, slow corner | met | missed in `func` and `mbist`: -0.792 ns, 37 endpoints (dot-product adder trees, depthwise first stage); recovery -0.051 ns on 5 endpoints of the core reset; `shift` and `capture` met | whole sign-off, `runs/14` |
+| hold and removal, every mode and corner | met | met | whole sign-off, `runs/14` |
+| port skew | 0.5 ns from the mean | 0.595 ns at slow on 3 of 280 `fin_rx` port registers; met at typical and fast | whole sign-off, `runs/14` |
+| slew, capacitance, port buffers | met | one SRAM output pin 70.7 fF against 64 fF at slow; 67 ports drive logic without a buffer | whole sign-off, `runs/14` |
+| static IR drop | 1.6% at the measured peak | 0.32% on VDD (3.85 mV), at 212 mW | whole sign-off, `runs/14` |
+| antennas | none | none | whole sign-off, `runs/14` |
+| DRC, LVS | clean | LVS clean; main deck and well deck clean; density met on every metal, global Activ density under its 35% minimum (AFil.g); the extra rule decks not run | whole sign-off, `runs/14` |
+| router | no violation | 0 violations, 0 antenna nets | CI on a clean clone, commit `e220e6e` (`runs/13`) |
+| decap | at least 4% of cell area | 6.01% | `make check-layout`, `runs/13` |
+| spare cells | 1% of instances, one group within 250 um | 1.02%, 123 groups, worst 211 um, inputs tied | `make check-layout`, `runs/13` |
 | die area | within 7 mm2, 1.3:1, fixed at RTL freeze | 6.997 mm2, 3,016 x 2,320 um (the limit; 62% would need 7.67 mm2) | `doc/floorplan.rst` |
-| utilization | 62% | 75.5% placed, 80.7% final | CI, commit `0f19db3` |
+| utilization | 62% | 76.8% placed, 81.1% final | CI, commit `e220e6e` |
 | keep-out, pin sides, macro orientation, routing layers | as specified | met | `make check-floorplan`, `make check-layout` |
-| scan | 8 chains within 1% | 2,322 to 2,323 flops, shift simulation of the final netlist passes | `make scan-chains scan-sim`, `runs/12` |
-| memory BIST on the final netlist | passes | passes | sign-off `gatesim`, `runs/12` |
-| coverage | 90% of lines and branches | 99.8% and 99.7% | sign-off `coverage`, commit `855638f` |
-| mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 15 of 20 | sign-off `mutants`, whole run |
-| equivalence, final netlist and RTL | proved | inconclusive at the pointwise dot products; sign-off `equiv` (final against synthesis) passes | CI, `runs/12` |
+| scan | 8 chains within 1% | 2,325 flops each, shift simulation of the final netlist passes | `make check-floorplan scan-sim`, `runs/13` |
+| memory BIST on the final netlist | passes | passes | sign-off `gatesim`, `runs/14` |
+| coverage | 90% of lines and branches | 99.8% and 99.7% | sign-off `coverage`, `runs/14` |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 15 of 20 | sign-off `mutants`, `runs/14` |
+| equivalence, final netlist and RTL | proved | sign-off `equiv` (final against synthesis) passes; sign-off `rtl` cannot finish (random cycles never move the retimed job-order registers); the own proof is inconclusive at the dot products | `runs/14`, CI |
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification, interface and design review (`doc/`), with the review's
-  results on the frozen RTL and the routed layout (`doc/design_review.rst`).
+  results (`doc/design_review.rst`).
 - Reference, schedule and cycle models, test cases, unit benches and the
   self-checking testbench with eleven sign-off runs; coverage and mutants in CI.
-- RTL frozen at commit `855638f` (`doc/specification.rst`); its synthesis is
-  120,778 cells and 1.886 mm2, 12% below the trial netlist (`runs/11`).
+- RTL frozen at commit `855638f`, with one later change to `fout_tx` for the
+  sign-off check against the RTL and its slowest path (`doc/specification.rst`).
 - The outline, derived from the placed area of the frozen RTL
   (`doc/floorplan.rst`).
 - The flow from synthesis through scan, clock trees, spare cells, routing,
-  antenna repair, decap, the ECO stage, fill and the merged GDS, driven by
-  `make` and run by CI on a clean clone in about 41 minutes, with gates against
-  `signoff/pending`; hand-off views (`make views`) and `make signoff`.
+  antenna repair, decap, the ECO round on extracted wires, fill and the merged
+  GDS, driven by `make` and run by CI on a clean clone in about 32 minutes, with
+  gates against `signoff/pending`; hand-off views (`make views`) and
+  `make signoff`. Routed stages now time on their extraction read back from
+  SPEF; before, routed figures had no wires (`runs/13`).
+- A closed route: no router fault, no antenna, LVS clean, main DRC deck clean.
 - Own checks of scan chains, shift simulation, decap, spare cells, keep-out,
   utilization, grid current density and SRAM pin timing, each seen to fail on a
   bad input.
-- The whole sign-off on the GDS from a clean clone, in every mode at the slow,
-  typical and fast corners, with every timing, layout, logic and function
-  check done; only DRC and the checks after it were still running at the end
-  of the session (`runs/12-first-signoff.rst`).
+- The whole sign-off in every mode at the slow, typical and fast corners, run
+  to its verdict (`runs/14-whole-signoff.rst`).
 
 Open (each with its figure in `signoff/pending`):
 
-- Routing does not close: 1,422 router violations at the time limit, 208
-  antenna nets, and the timing, electrical and clock misses that follow from the
-  detours. The congestion sits in the column and front-end channels
-  (`runs/10`).
-- Setup into the parameter SRAM and from the weight SRAM reads, and hold on the
-  `fout_tx` FIFO scan paths and the register-port reset synchronizer
-  (design review DR-6 and DR-10).
-- LVS fails on the shorts of the route. The fill leaves Metal2 to Metal5
-  below their minimum density of 35%. The rest of the DRC decks, and the
-  sign-off checks `rtl`, `goals` and `record`, had not finished when this
-  session ended, so the whole run has no verdict line yet.
-- Utilization is 75.5% against 62%; the cells would have to shrink by
-  0.415 mm2 more within the 7 mm2 limit (`floorplan.utilization`).
-- The proof of the final netlist against the RTL is inconclusive since the area
-  cuts (`equivalence.netlist`).
-- The spare cells are 1.03% of the instances, with little margin above 1%.
+- Setup at slow: -0.79 ns on the dot-product adder trees and the depthwise
+  first stage, which routed come out up to 1 ns slower than placed; the ECO
+  round does not mend them. Recovery -0.05 ns on the far ends of the core reset,
+  which runs through a chain of about 40 repair buffers.
+- Port skew 0.595 ns on three `fin_rx` input registers; one SRAM output pin over
+  its capacitance limit; 67 ports without a port buffer.
+- Sign-off `rtl`: its random cycles never move the registers listed under
+  `[[retimed]]`, so the check cannot finish; the own equivalence proof is
+  inconclusive at the dot products (`equivalence.netlist`).
+- Utilization is 76.8% against 62%.
+- DRC: the fill has no Activ shapes, so the global Activ density misses its minimum of 35% (AFil.g). The extra rule decks were left out of the whole run, as a release run does above 10,000 cells.
 
+## Using the repository
 ## Using the repository
 
 | command | does |
