@@ -30,7 +30,7 @@ $(ROUTE_DEF): $(CTS_DEF) $(FLOW_SETUP) flow/route.tcl flow/spares.tcl
 $(ECO_DEF): $(ROUTE_DEF) $(FLOW_SETUP) flow/eco.tcl
 	ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) $(PNR_RUN) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -30 $(BUILD)/eco.log; exit 1; }
 
-$(FINAL_DEF): $(ECO_DEF) $(FLOW_SETUP) flow/finish.tcl
+$(FINAL_DEF): $(ECO_DEF) $(FLOW_SETUP) flow/finish.tcl flow/fill.json
 	STAGE_DEF=$(ECO_DEF) $(PNR_RUN) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || { tail -30 $(BUILD)/finish.log; exit 1; }
 
 # Timing of one stage in each sign-off mode
