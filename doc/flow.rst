@@ -228,8 +228,8 @@ main deck, which check drawn metal only, found nothing but cut wires, one
 Metal2 spacing fault of the route (at 832.2, 629.8 um) and Metal1 widths inside
 an SRAM, and the last two are in the layout without our fill as well. Metal2
 meets its minimum by 0.5 points only, and a later route can move that. With
-these rules ``finish.tcl`` takes 25 s (15 s of it in ``density_fill``) and the
-GDS merge 22 s, with 4 threads.
+these rules ``finish.tcl`` took 25 s and 32 s in two runs (15 s and 20 s of it
+in ``density_fill``), and the GDS merge 22 s, with 4 threads.
 
 Layout checks
 -------------
