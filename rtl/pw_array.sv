@@ -439,12 +439,18 @@ module pw_array
   end
 
   // Pixel select
-  logic [15:0][7:0] act;
+  // Each pair of lanes gets its own copy of the pixel register, so that an
+  // activation bit drives 16 product rows nearby instead of 64 across the array.
+  localparam int ACT_COPIES = (PW_OUT + 1) / 2;
+
+  logic [15:0][7:0] act [ACT_COPIES];
   token_t           token_next;
   logic             token_next_valid;
 
   always_ff @(posedge clk) begin
-    act <= block_word[compute_tile.buffer][compute_count];
+    for (int copy = 0; copy < ACT_COPIES; copy++) begin
+      act[copy] <= block_word[compute_tile.buffer][compute_count];
+    end
   end
 
   assign token_next_valid = compute_valid && {1'b0, compute_count} < compute_tile.block.pixels;
@@ -520,7 +526,7 @@ module pw_array
     pw_dot_product u_dot (
       .clk    (clk),
       .weight (lane_weight[lane]),
-      .act    (act),
+      .act    (act[lane / 2]),
       .sum    (lane_sum[lane])
     );
   end
