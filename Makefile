@@ -48,8 +48,13 @@ final: $(FINAL_DEF)
 
 gds: $(GDS)
 
-$(GDS): $(FINAL_DEF) scripts/def2gds.py
-	$(PYTHON_KLAYOUT) scripts/def2gds.py $(FINAL_DEF) $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+MERGED_GDS = $(BUILD)/$(DESIGN).merged.gds
+
+$(GDS): $(FINAL_DEF) scripts/def2gds.py scripts/activ_fill.py
+	$(PYTHON_KLAYOUT) scripts/def2gds.py $(FINAL_DEF) $(MERGED_GDS) > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	$(PYTHON_KLAYOUT) scripts/activ_fill.py $(MERGED_GDS) $(FINAL_DEF) $@ >> $(BUILD)/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(BUILD)/gds.log; exit 1; }
+	rm -f $(MERGED_GDS)
 
 place-timing: $(BUILD)/reports/3_place.timing
 

@@ -30,7 +30,8 @@ target                   writes                                  what it does
 ``eco``                  ``build/flow/5_eco.def``                timing ECO on the extracted routed database,
                                                                  when setup or hold misses
 ``final``                ``build/flow/6_final.def``              metal fill, final netlist, spare-cell list
-``gds``                  ``build/flow/bifpn_neck.gds``           the final DEF merged with the kit's layouts
+``gds``                  ``build/flow/bifpn_neck.gds``           the final DEF merged with the kit's layouts,
+                                                                 Activ fill
 ``final-timing``         ``build/flow/reports/6_final.timing``   extracted setup and hold of the final layout
 ``check-layout``         ``build/flow/check_layout.log``         decap, spare cells, utilization, keep-out
 ``views``                ``build/flow/views/``                   Liberty at slow and fast, LEF, SPEF, netlist, SDC
@@ -230,6 +231,68 @@ an SRAM, and the last two are in the layout without our fill as well. Metal2
 meets its minimum by 0.5 points only, and a later route can move that. With
 these rules ``finish.tcl`` took 25 s and 32 s in two runs (15 s and 20 s of it
 in ``density_fill``), and the GDS merge 22 s, with 4 threads.
+
+Activ fill
+----------
+
+The standard cells and SRAMs alone give 34.98% Activ, just under the kit's
+global minimum, so the ``gds`` target runs ``scripts/activ_fill.py`` on the
+merged GDS. It adds plain boxes on the Activ filler datatype (1/22) to the top
+cell, where no cell is placed: the core margin at the die edge, the macro halos
+and the channels between macros. The boxes keep 2.0 um from the box that holds
+the front-end layers of each placed cell (Activ, GatPoly, Cont, nSD, pSD,
+TRANS, SalBlock, NWell, nBuLay and PWell:block). They also keep 2.0 um from the
+keep-out of the process monitor, which the script reads as the routing
+blockages of the DEF, and 1.0 um from the die edge.
+
+==================================  =================  ===================================
+rule                                kit                activ_fill.py
+==================================  =================  ===================================
+AFil.a, max. filler width           5.00 um            4.0 um
+AFil.a1, min. filler width          1.00 um            2.0 um
+AFil.b, min. filler space           0.42 um            1.2 um
+AFil.c1, min. space to Activ        0.42 um            2.0 um from the cell box
+AFil.c, space to Cont, GatPoly      1.10 um            2.0 um from the cell box
+AFil.d, space to NWell, nBuLay      1.00 um            2.0 um from the cell box
+AFil.e, min. space to TRANS         1.00 um            2.0 um from the cell box
+AFil.i, min. space to PWell:block   1.50 um            2.0 um from the cell box
+AFil.g and AFil.g1, global          35% to 55%         see below
+AFil.g2 and AFil.g3, 800 um window  25% to 65%         see below
+==================================  =================  ===================================
+
+The large tile is 4 x 4 um, 1 um under the maximum width, on a 5.2 um pitch.
+The 1.2 um between tiles meets both values that the kit gives for AFil.b (0.42
+um in the extra deck, 1.0 um in its table of rule values), and the tiles cover
+59% of any open area they fit in. Where a large tile no longer fits, 2 x 2 um tiles on a 3.2 um pitch fill what is left, 1.2 um clear of the
+large ones. The cell box contains the cell outline and the NWell that reaches
+past it, so 2.0 um from it meets the largest spacing rule (1.5 um to
+PWell:block) with 0.5 um to spare.
+
+Note that the kit's LVS deck reads the filler datatype into Activ too. A fill
+box without pSD, GatPoly, Cont or NWell forms no device and joins no net,
+which the clearances above ensure.
+
+On the layout of the whole sign-off run (``build/flow`` from ``e220e6e``, run
+14), the script placed 17,756 boxes (9,775 large and 7,981 small) with
+188,324 um2, 2.69% of the die, about 30,000 um2 of it in the core margin. The
+density deck of the kit, run alone on the GDS before and after the fill,
+reported:
+
+===========  ==============  ==============  ====================
+layer        before          after           rule
+===========  ==============  ==============  ====================
+Activ        34.98%          37.68%          35% to 55%
+GatPoly      17.48%          17.48%          at least 15%
+===========  ==============  ==============  ====================
+
+Before the fill it reported AFil.g only. After it, the deck found no violation,
+so every 800 um window also met AFil.g2 and AFil.g3. The deck prints no window
+figures, so the margin to the window limits is not known. The Activ filler
+table of the main deck (AFil.c, AFil.c1, AFil.d, AFil.e and AFil.j) was clean on the whole filled die. The extra deck's AFil.a,
+AFil.a1, AFil.b and AFil.i read only the fill and PWell:block, which the layout
+does not use, so they were run on a copy that holds the fill alone, and were
+clean. The script took 15 s to 21 s and 0.56 GB, and the whole ``gds`` target
+34 s.
 
 Layout checks
 -------------
