@@ -17,7 +17,6 @@
   "rtl/reg_bank.sv",
   "rtl/requant.sv",
   "rtl/resampler.sv",
-  "rtl/reset_copies.sv",
   "rtl/reset_sync.sv",
   "rtl/row_sched.sv",
   "rtl/sram_dp_256x32.sv",

@@ -70,9 +70,7 @@ Resets
 
 Both resets are asserted asynchronously. ``rst_core_n`` goes through
 ``u_reset_core`` and ``rst_reg_n`` through ``u_reset_reg``, each released after
-two edges of its own clock. The core units then take the release from
-``u_reset_copies``, one register for each unit, so the core leaves reset on
-the third ``clk_core`` edge. Their effect on the register port is:
+two edges of its own clock. Their effect on the register port is:
 
 =====================  ===================================================================
 reset                  effect

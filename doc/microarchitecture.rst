@@ -12,7 +12,6 @@ Hierarchy
 instance              contains
 ====================  =========================================================
 ``u_reset_core``      ``reset_sync`` of ``rst_core_n``
-``u_reset_copies``    ``reset_copies``: the core reset of each unit, one edge later
 ``u_reset_reg``       ``reset_sync`` of ``rst_reg_n``
 ``u_clock_mux``       ``clock_mux``: ``clk_reg`` in function, ``clk_core`` in test
 ``u_reg_bank``        ``reg_bank`` (``clk_reg`` side of the register port)
@@ -69,7 +68,6 @@ module                 ports
 ``clock_gate``         ``clk``, ``enable``, ``test_enable``, ``gated_clk`` (sg13g2_lgcp_1)
 ``sync_bit``           ``clk``, ``rst_n``, ``d``, ``q``; parameter ``RESET_VALUE``; two flops
 ``reset_sync``         ``clk``, ``rst_async_n``, ``test_mode``, ``rst_n``; two flops, bypassed in test mode
-``reset_copies``       ``clk``, ``rst_sync_n``, ``rst_async_n``, ``test_mode``, ``rst_n[COPIES-1:0]``; one flop a copy, bypassed in test mode
 ``clock_mux``          ``clk_a``, ``clk_b``, ``select``, ``clk_out`` (select 1 gives ``clk_b``)
 =====================  =========================================================
 

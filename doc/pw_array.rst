@@ -219,19 +219,14 @@ group                               registers  clocking
 ==================================  =========  =======================================
 block buffers (2 x 16 x 16 bytes)   4,096      256 gates, one per 16-bit cell
 weight tiles (next 15, current 16)  1,984      31 gates, one per 64-bit word
-activation registers (4 copies)     512
+activation register                 128
 product and lane-sum stages         736
 tile and pixel tags, control        ~230
 partial-sum pipeline                224        1 gate
 bias registers                      192        2 gates
 requant stages                      ~1,080
-total                               ~9,050
+total                               ~8,670
 ==================================  =========  =======================================
-
-The activation register has one copy for each pair of lanes, four at
-``PW_OUT`` = 8. With a single copy each bit drove 64 partial-product rows
-spread over the array, and its buffer tree took 1.8 ns of the 7.69 ns period
-at slow (whole sign-off, runs/14).
 
 The trial synthesis below found 8,880 registers, which includes the 228 of the
 six macro wrappers.

@@ -239,20 +239,3 @@ Changes after the freeze:
        clocks, which no memory mapping takes), and the slowest path at slow
        was the read pointer's decode into that multiplexer, -1.675 ns to
        ``fout_tdata`` (whole sign-off, runs/12).
-   * - ``pw_array`` keeps four copies of the activation register, one for
-       each pair of lanes, and ``dw_conv`` keeps a copy of its pair count for
-       each lane and row of products. The values and the cycle count are
-       unchanged.
-     - The slowest paths at slow were the activation register's fan-out to
-       the products of all eight lanes (-0.792 ns) and the pair count's
-       fan-out to the depthwise operand selects (-0.446 ns), whole sign-off,
-       runs/14.
-   * - The core units take their reset from ``u_reset_copies``, seven
-       registers that release one ``clk_core`` edge after ``u_reset_core``,
-       one for each unit. The core therefore leaves reset on the third edge
-       after ``rst_core_n`` rises instead of the second. Synthesis gives
-       121,772 cells, 19,003 flip-flops and 1.915 mm2 with the copies above,
-       and the layer takes 229,212 cycles.
-     - The release reached the 759 registers with an asynchronous reset
-       through a chain of about 35 buffers, and missed recovery by 0.051 ns
-       at slow (whole sign-off, runs/14).

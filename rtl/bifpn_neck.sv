@@ -41,7 +41,7 @@ module bifpn_neck (
 
   // Clocks and resets
   logic clk_reg_muxed;
-  logic rst_core_sync_n;
+  logic rst_n;
   logic rst_reg_sync_n;
 
   clock_mux u_clock_mux (
@@ -55,36 +55,8 @@ module bifpn_neck (
     .clk         (clk_core),
     .rst_async_n (rst_core_n),
     .test_mode   (test_mode),
-    .rst_n       (rst_core_sync_n)
+    .rst_n       (rst_n)
   );
-
-  // Core reset of each unit
-  logic [6:0] unit_rst_n;
-  logic       rst_ctrl_n;
-  logic       rst_test_n;
-  logic       rst_fin_n;
-  logic       rst_wgt_n;
-  logic       rst_sched_n;
-  logic       rst_array_n;
-  logic       rst_fout_n;
-
-  reset_copies #(
-    .COPIES (7)
-  ) u_reset_copies (
-    .clk         (clk_core),
-    .rst_sync_n  (rst_core_sync_n),
-    .rst_async_n (rst_core_n),
-    .test_mode   (test_mode),
-    .rst_n       (unit_rst_n)
-  );
-
-  assign rst_ctrl_n  = unit_rst_n[0];
-  assign rst_test_n  = unit_rst_n[1];
-  assign rst_fin_n   = unit_rst_n[2];
-  assign rst_wgt_n   = unit_rst_n[3];
-  assign rst_sched_n = unit_rst_n[4];
-  assign rst_array_n = unit_rst_n[5];
-  assign rst_fout_n  = unit_rst_n[6];
 
   reset_sync u_reset_reg (
     .clk         (clk_reg_muxed),
@@ -133,7 +105,7 @@ module bifpn_neck (
 
   ctrl_regs u_ctrl_regs (
     .clk        (clk_core),
-    .rst_n      (rst_ctrl_n),
+    .rst_n      (rst_n),
     .rst_reg_n  (rst_reg_n),
     .xfer_req   (xfer_req),
     .xfer_ack   (xfer_ack),
@@ -166,14 +138,14 @@ module bifpn_neck (
 
   sync_bit u_sync_mbist (
     .clk   (clk_core),
-    .rst_n (rst_test_n),
+    .rst_n (rst_n),
     .d     (mbist_en),
     .q     (mbist_active)
   );
 
   mbist_ctrl u_mbist_ctrl (
     .clk        (clk_core),
-    .rst_n      (rst_test_n),
+    .rst_n      (rst_n),
     .mbist_en   (mbist_active),
     .bist_en    (bist_en),
     .bist_men   (bist_men),
@@ -204,7 +176,7 @@ module bifpn_neck (
 
   fin_rx u_fin_rx (
     .clk        (clk_core),
-    .rst_n      (rst_fin_n),
+    .rst_n      (rst_n),
     .fin_tdata  (fin_tdata),
     .fin_tvalid (fin_tvalid),
     .fin_tready (fin_tready),
@@ -228,7 +200,7 @@ module bifpn_neck (
 
   wgt_load u_wgt_load (
     .clk          (clk_core),
-    .rst_n        (rst_wgt_n),
+    .rst_n        (rst_n),
     .wgt_tdata    (wgt_tdata),
     .wgt_tvalid   (wgt_tvalid),
     .wgt_tready   (wgt_tready),
@@ -349,7 +321,7 @@ module bifpn_neck (
 
   row_sched u_row_sched (
     .clk           (clk_core),
-    .rst_n         (rst_sched_n),
+    .rst_n         (rst_n),
     .start         (start),
     .sched_done    (sched_done),
     .exp_valid     (exp_valid),
@@ -393,7 +365,7 @@ module bifpn_neck (
   // Pointwise array
   pw_array u_pw_array (
     .clk             (clk_core),
-    .rst_n           (rst_array_n),
+    .rst_n           (rst_n),
     .test_mode       (test_mode),
     .blk_free        (blk_free),
     .dw_valid        (dw_valid),
@@ -438,7 +410,7 @@ module bifpn_neck (
   // Feature output
   fout_tx u_fout_tx (
     .clk             (clk_core),
-    .rst_n           (rst_fout_n),
+    .rst_n           (rst_n),
     .test_mode       (test_mode),
     .out_valid       (out_valid),
     .out_data        (out_data),
@@ -464,8 +436,8 @@ module bifpn_neck (
   logic layer_running;
   logic layer_end_seen;
 
-  always_ff @(posedge clk_core or negedge rst_test_n) begin
-    if (!rst_test_n) begin
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       layer_running <= 1'b0;
       layer_end_seen <= 1'b0;
     end else begin

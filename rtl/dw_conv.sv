@@ -83,24 +83,6 @@ module dw_conv #(
     end
   end
 
-  // Copies of the pair count for the operand selects, one for each lane and row,
-  // because the single count would drive 288 select inputs across the products.
-  logic [1:0] select_pair [2][3];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      select_pair <= '{'{2'd0, 2'd0, 2'd0}, '{2'd0, 2'd0, 2'd0}};
-    end else if (emit) begin
-      select_pair <= '{'{2'd0, 2'd0, 2'd0}, '{2'd0, 2'd0, 2'd0}};
-    end else if (read_active) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        for (int row = 0; row < 3; row++) begin
-          select_pair[lane][row] <= select_pair[lane][row] + 2'd1;
-        end
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (emit) begin
       hold_ds  <= ds;
@@ -172,7 +154,7 @@ module dw_conv #(
     for (int lane = 0; lane < 2; lane++) begin
       for (int row = 0; row < 3; row++) begin
         for (int column = 0; column < 3; column++) begin
-          if (select_pair[lane][row] == 2'd0) begin
+          if (read_pair == 2'd0) begin
             feature[lane][3*row+column] = window[row][column][8*lane +: 8];
           end else if (column == 0) begin
             feature[lane][3*row+column] = snapshot_left[row][8*lane +: 8];
@@ -182,7 +164,7 @@ module dw_conv #(
         end
       end
       for (int tap = 0; tap < 9; tap++) begin
-        weight[lane][tap] = active_taps[tap][16*select_pair[lane][tap/3] + 8*lane +: 8];
+        weight[lane][tap] = active_taps[tap][16*read_pair + 8*lane +: 8];
       end
     end
   end

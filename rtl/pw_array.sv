@@ -439,18 +439,12 @@ module pw_array
   end
 
   // Pixel select
-  // Each pair of lanes gets its own copy of the pixel register, so that an
-  // activation bit drives 16 product rows nearby instead of 64 across the array.
-  localparam int ACT_COPIES = (PW_OUT + 1) / 2;
-
-  logic [15:0][7:0] act [ACT_COPIES];
+  logic [15:0][7:0] act;
   token_t           token_next;
   logic             token_next_valid;
 
   always_ff @(posedge clk) begin
-    for (int copy = 0; copy < ACT_COPIES; copy++) begin
-      act[copy] <= block_word[compute_tile.buffer][compute_count];
-    end
+    act <= block_word[compute_tile.buffer][compute_count];
   end
 
   assign token_next_valid = compute_valid && {1'b0, compute_count} < compute_tile.block.pixels;
@@ -526,7 +520,7 @@ module pw_array
     pw_dot_product u_dot (
       .clk    (clk),
       .weight (lane_weight[lane]),
-      .act    (act[lane / 2]),
+      .act    (act),
       .sum    (lane_sum[lane])
     );
   end

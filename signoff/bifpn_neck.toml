@@ -158,7 +158,7 @@ reason = "the core reset clears the hold counter at once, and the counter counts
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func", "mbist"]
-reason = "asserted asynchronously, released through a two-flop synchronizer of each clock that they reset; the core units take the release one edge later from their own registers in u_reset_copies"
+reason = "asserted asynchronously, released through a two-flop synchronizer of each clock that they reset"
 
 [[crossing]]
 scheme = "other"
