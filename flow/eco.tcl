@@ -20,12 +20,34 @@ lassign [eco_slacks before] setup_slack hold_slack
 set setup_margin 0.15
 set hold_margin 0.05
 
+# SRAM outputs near their load limit. repair_design leaves the nets of macro
+# pins alone (runs/14), so these get a buffer beside the pin in the round. The
+# flow's extraction reads about 12% under the sign-off's, hence the margin.
+set sram_output_limit 0.064
+set block [ord::get_db_block]
+set sram_outputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set load [get_property [get_nets -of_objects $pin] capacitance]
+    if {$load > 0.85 * $sram_output_limit} {
+      lappend sram_outputs $iterm
+    }
+  }
+}
+puts "eco: [llength $sram_outputs] SRAM outputs above 85% of their load limit"
+
 # The round frees the filler sites, repairs with buffers and sizing on the
 # extracted wires, and routes again the nets whose cells are new, resized or
 # moved. With the old cells locked, the repair found no room for its buffers
 # and sizes (runs/13), so legalization may move them by a few sites.
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
-  set block [ord::get_db_block]
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $sram_outputs] > 0} {
   foreach inst [$block getInsts] {
     if {[string match FILL_* [$inst getName]]} {
       odb::dbInst_destroy $inst
@@ -65,6 +87,17 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
     }
   }
   puts "eco: [llength $chain] buffers taken off the failing paths"
+
+  set dbu [$block getDefUnits]
+  set sram_buffer_count 0
+  foreach iterm $sram_outputs {
+    lassign [$iterm getAvgXY] found x y
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name sram_output_buffer_$sram_buffer_count -net_name sram_output_$sram_buffer_count
+    incr sram_buffer_count
+  }
 
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin
