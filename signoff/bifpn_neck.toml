@@ -176,11 +176,3 @@ reason = "lockup latches where a scan chain passes from the register-port clock 
 what = "unread_input"
 names = ["fin_tlast", "fin_tuser[10]", "fin_tuser[11]", "fin_tuser[12]", "fin_tuser[13]", "fin_tuser[14]", "fin_tuser[15]", "wgt_tlast"]
 reason = "the interface defines these AXI4-Stream fields, and the block does not need them: rows are counted from the row tag, fin_tuser[15:10] is 0 by definition, and weight blocks are sized by their header"
-
-# Synthesis rebuilds the next-state logic of the job-order compare rounds of
-# row_sched, and the sign-off rtl check finds their next states apart from the
-# RTL's, while the equivalence run of the flow (make equivalence) proves the
-# placed netlist equal to the RTL at every output and register it compares.
-[[retimed]]
-registers = ["u_row_sched.cand_node*", "u_row_sched.round1_valid*", "u_row_sched.round2_key*", "u_row_sched.round2_node*"]
-reason = "synthesis rebuilds the next-state logic of the job-order compare rounds; the flow's equivalence proof covers the placed netlist against the RTL"
