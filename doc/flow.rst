@@ -52,7 +52,10 @@ or hold misses on those wires by more than a margin (0.15 ns of setup and
 takes off at fast). It takes the buffers off the failing paths, so that
 ``repair_design`` buffers those nets afresh as trees, repairs setup and hold,
 legalizes, and routes again the nets of every cell that is new, resized or
-moved.
+moved. It also runs when an SRAM output carries more than 85% of the macro's
+64 fF limit, because ``repair_design`` leaves the nets of macro pins alone. Each
+such output gets a ``sg13g2_buf_4`` placed at its pin (38 on the route of
+``e220e6e``, runs/15).
 
 ``make equivalence`` proves the placed netlist (``3_place.def``, scan flops
 stitched) equal to the RTL of ``design.json``, with ``scan_en`` and

@@ -25,3 +25,10 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_gcells,drc,cell_
 13c,e220e6e,placement (CI),0.451,0.0,0.049,,,2.335,120733,13-route-closure.rst
 13c,e220e6e,route and ECO (CI),-0.989,-17.9,0.066,49613,0,2.466,,13-route-closure.rst
 14,e220e6e,whole sign-off,-0.792,-8.7,0.003,,0,2.466,,14-whole-signoff.rst
+15a,f019fde,placement,0.457,0.0,0.086,,,2.361,121772,15-fanout-copies.rst
+15a,f019fde,clock tree,-0.183,-0.4,0.088,,,,,15-fanout-copies.rst
+15a,f019fde,global route (stopped in detailed route),,,,81687,264564,,,15-fanout-copies.rst
+15b,f019fde,global route (stopped in detailed route),-0.21,,-1.07,52063,1367976,,,15-fanout-copies.rst
+15c,f019fde,global route (stopped in detailed route),-0.21,,-1.07,52063,197308,,,15-fanout-copies.rst
+15d,f019fde,global route (stopped in detailed route),-0.60,,-0.29,61209,219882,,,15-fanout-copies.rst
+15e,ce78d0a,route and ECO (final),-1.067,-21.7,0.067,49613,0,2.466,,15-fanout-copies.rst
