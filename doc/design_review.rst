@@ -118,8 +118,8 @@ clean clone and judged by one whole sign-off run (``runs/12-first-signoff.rst``)
      - met
      - The ``fusion_swish`` unit bench passes over all 256 inputs at each ``fs``; every output beat of the bench runs matches the model.
    * - DR-6
-     - open
-     - On the routed layout, with the sign-off parasitics (``make macro-pin-timing``): setup at slow misses by 1.509 ns into ``g_param_sram[0]`` (``A_DIN[27]``) and by 0.928 ns from the read of ``g_pw_sram[3]`` to its read register, in ``func`` and ``mbist`` alike; hold at fast misses by 0.088 ns into ``B_DIN[15]`` of a partial-sum macro. Hold at slow (+0.112 ns) and setup at fast (+3.690 ns) are met. Sign-off's own ``slack`` check fails in both modes too. The long read and write paths cross the congested channels and follow the route that did not close.
+     - met
+     - Whole sign-off of the routed layout (runs/16): every SRAM pin meets setup and hold in ``func`` and ``mbist`` at slow, typical and fast, with at least 0.222 ns at each pin. The read paths of the 1024x64 macros are the closest at slow. Two SRAM outputs carry more than their 64 fF load limit, which is an electrical miss of the route, not of the clock branch.
    * - DR-7
      - met
      - ``workload`` and ``stalls`` pass; ``weight_tail`` passed in the area-cut runs outside the sign-off set.
@@ -130,11 +130,11 @@ clean clone and judged by one whole sign-off run (``runs/12-first-signoff.rst``)
      - met
      - ``reset_core`` passes, with the memories checked through a layer.
    * - DR-10
-     - open
-     - Sign-off times ``capture`` at all three corners. Setup is met (+12.9 ns at slow), and the handshake paths are not among the misses, but hold misses by 0.337 ns on a scan path between two ``fout_tx`` FIFO entries, whose clock gates put them on different branches, and removal misses by 0.032 to 0.069 ns at the ``rst_reg_n`` synchronizer. The scan shift simulation of the final netlist passes on all eight chains.
+     - met
+     - Sign-off times ``capture`` at all three corners (runs/16). Setup and hold are met in ``capture`` and ``shift`` everywhere, the closest being hold at fast (+0.0001 ns), and the handshake paths are not among the misses. The scan shift simulation of the final netlist passes on all eight chains.
    * - DR-11
      - open
-     - The array band holds ``pw_array`` with the east strip, and the floorplan check passes except utilization (75.5% placed). Global-route overflow fell from 145,533 to 46,547 tracks, but detailed routing still leaves 1,422 violations.
+     - The array band holds ``pw_array`` with the east strip. The route closes with no router fault, antenna or LVS fault, and the floorplan and layout checks pass except utilization (76.8% placed, 81.1% final, runs/13 and runs/15).
    * - R-1, R-2, R-3
      - met
      - ``reset_core``, ``regs`` and ``reset_reg`` pass. The bench also passes on the synthesized and the final netlists from random starts (sign-off ``gatesim``), the memory test included.

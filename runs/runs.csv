@@ -32,3 +32,4 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_gcells,drc,cell_
 15c,f019fde,global route (stopped in detailed route),-0.21,,-1.07,52063,197308,,,15-fanout-copies.rst
 15d,f019fde,global route (stopped in detailed route),-0.60,,-0.29,61209,219882,,,15-fanout-copies.rst
 15e,ce78d0a,route and ECO (final),-1.067,-21.7,0.067,49613,0,2.466,,15-fanout-copies.rst
+16,ce78d0a,whole sign-off,-0.977,-12.2,0.000,,0,2.466,,16-whole-signoff.rst
