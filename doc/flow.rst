@@ -54,8 +54,28 @@ takes off at fast). It takes the buffers off the failing paths, so that
 legalizes, and routes again the nets of every cell that is new, resized or
 moved. It also runs when an SRAM output carries more than 85% of the macro's
 64 fF limit, because ``repair_design`` leaves the nets of macro pins alone. Each
-such output gets a ``sg13g2_buf_4`` placed at its pin (38 on the route of
-``e220e6e``, runs/15).
+such output gets a ``sg13g2_buf_4`` on the row site nearest its pin, held there
+while legalization moves other cells aside, and the net from the pin to it is
+kept from later repairs. Left to legalization alone, the full channel between
+the west weight macros put such buffers up to 160 um from their pins. Once the
+round is routed and extracted, the SRAM outputs are read again, and a second
+short round buffers any that the new wires took over 85%.
+
+The round also gives a ``sg13g2_buf_4`` beside its pin to every port that
+meets logic on its net (67 ports, among them ``reg_addr``, ``reg_wdata``,
+``reg_rdata`` and the stream handshakes). Buffers, inverters, delay cells,
+registers, macros and diodes on a port's net are not counted as logic. Buffering
+the ports in placement had left a layout that did not route (runs/15), so the
+round adds them on the routed layout, where only their own nets are routed
+again.
+
+The port budgets are set against the mean clock arrival of the port
+registers, and each of them must stay within 0.5 ns of it. Before its repair
+the round takes the registers that a stream port reaches through buffers and
+inverters alone, and any whose clock comes more than 0.3 ns after their mean
+is clocked from one buffer higher up the tree, or its leaf buffer is, where
+the fanout limit of 8 allows. The hold repair that follows covers the paths of
+the moved branches.
 
 ``make equivalence`` proves the placed netlist (``3_place.def``, scan flops
 stitched) equal to the RTL of ``design.json``, with ``scan_en`` and

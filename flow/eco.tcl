@@ -25,38 +25,353 @@ set hold_margin 0.05
 # flow's extraction reads about 12% under the sign-off's, hence the margin.
 set sram_output_limit 0.064
 set block [ord::get_db_block]
-set sram_outputs {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+set dbu [$block getDefUnits]
+proc loaded_sram_outputs {} {
+  set outputs {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set load [get_property [get_nets -of_objects $pin] capacitance]
-    if {$load > 0.85 * $sram_output_limit} {
-      lappend sram_outputs $iterm
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set net [get_nets -of_objects $pin]
+      set load [get_property $net capacitance]
+      if {$load <= 0.85 * $::sram_output_limit} {
+        continue
+      }
+      if {[string match sram_output_* [get_full_name $net]]} {
+        puts [format "eco: %s/%s already buffered, %.1f fF" [$inst getName] [[$iterm getMTerm] getName] [expr {$load * 1000}]]
+        foreach other [[$iterm getNet] getITerms] {
+          lassign [$other getAvgXY] found x y
+          puts "eco:   [[$other getInst] getName]/[[$other getMTerm] getName] at $x $y"
+        }
+        continue
+      }
+      lappend outputs $iterm
+    }
+  }
+  return $outputs
+}
+
+# Each buffer takes the row site nearest its pin and is held there while
+# legalization moves other cells aside; left to legalization alone, the full
+# channels under the SRAM rows put buffers up to 160 um from their pins. Its
+# input net is kept from later repairs, since a repair buffer between pin and
+# buffer brings the load back (runs/16).
+set sram_buffer_count 0
+
+# Sites of the cells that legalization cannot move (spare cells, for one)
+proc fixed_sites {} {
+  set site_width [[[lindex [$::block getRows] 0] getSite] getWidth]
+  set sites [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] || [lsearch {FIRM LOCKED FIXED} [$inst getPlacementStatus]] < 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+      dict set sites "[$box yMin] [expr {$x / $site_width}]" 1
+    }
+  }
+  return $sites
+}
+set taken_sites [fixed_sites]
+
+proc site_near {x y width} {
+  set best {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+      continue
+    }
+    set distance [expr {$y < [$box yMin] ? [$box yMin] - $y : ($y > [$box yMax] ? $y - [$box yMax] : 0)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row]
+    }
+  }
+  set row [lindex $best 1]
+  set box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  set column [expr {int(round(double($x - [$box xMin]) / $site_width))}]
+  set span [expr {int(ceil(double($width) / $site_width))}]
+  set first_site [expr {[$box xMin] / $site_width}]
+  set step 0
+  while 1 {
+    set start [expr {$column + (($step % 2) ? -($step + 1) / 2 : $step / 2) * $span}]
+    set free 1
+    for {set site $start} {$site < $start + $span} {incr site} {
+      if {[dict exists $::taken_sites "[$box yMin] [expr {$first_site + $site}]"]} {
+        set free 0
+      }
+    }
+    if {$free} {
+      break
+    }
+    incr step
+  }
+  for {set site $start} {$site < $start + $span} {incr site} {
+    dict set ::taken_sites "[$box yMin] [expr {$first_site + $site}]" 1
+  }
+  return [list [expr {[$box xMin] + $start * $site_width}] [$box yMin] [$row getOrient]]
+}
+
+proc buffer_sram_outputs {iterms} {
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set name sram_output_buffer_$::sram_buffer_count
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+      -buffer_name $name -net_name sram_output_$::sram_buffer_count
+    set_dont_touch [get_nets -of_objects [get_pins $name/A]]
+    lassign [site_near $x $y [$master getWidth]] site_x site_y orient
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getInst] ne [$iterm getInst]} {
+        set inst [$other getInst]
+      }
+    }
+    $inst setOrient $orient
+    $inst setLocation $site_x $site_y
+    $inst setPlacementStatus FIRM
+    incr ::sram_buffer_count
+  }
+}
+
+# Buffers held in place for legalization are free again after it
+proc release_sram_buffers {} {
+  foreach inst [$::block getInsts] {
+    if {[string match *sram_output_buffer_* [$inst getName]]} {
+      $inst setPlacementStatus PLACED
     }
   }
 }
+
+# Ports that meet logic. Each such port gets a buffer of its own beside its pin,
+# between the port and the rest of its net. Buffers, inverters, delay cells,
+# macros, diodes and the data pins of registers on a port's net are not logic,
+# while the scan pins of a scan flop, which enter its mux, are.
+proc is_logic {master} {
+  if {[$master isBlock]} {
+    return 0
+  }
+  return [expr {![regexp {^sg13g2_(buf|clkbuf|inv|dlygate|s?df|dll|dlh|antenna)} [$master getName]]}]
+}
+
+proc ports_meeting_logic {} {
+  set ports {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[is_logic [[$iterm getInst] getMaster]] || [lsearch {SCD SCE} [[$iterm getMTerm] getName]] >= 0} {
+        lappend ports $bterm
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+proc buffer_ports_meeting_logic {bterms} {
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set count 0
+  foreach bterm $bterms {
+    set net [$bterm getNet]
+    set inst [odb::dbInst_create $::block $master port_buffer_$count]
+    set port_net [odb::dbNet_create $::block port_net_$count]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$inst findITerm A] connect $port_net
+      [$inst findITerm X] connect $net
+    } else {
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $port_net
+    }
+    set box [$bterm getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    set_dont_touch [get_cells port_buffer_$count]
+    incr count
+  }
+  return $count
+}
+
+# Cells by name with their place and master, to find what a repair changed
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [$::block getInsts] {
+    dict set snapshot [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $snapshot
+}
+
+# Nets of the cells that are new, resized or moved lose their wires, so that
+# the incremental route wires them again.
+proc reroute_changed {before} {
+  set changed 0
+  set rerouted 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
+  }
+  puts "eco: $changed cells new, resized or moved, $rerouted nets routed again"
+}
+
+# Port registers whose clock comes late. The port budgets are set against
+# the mean clock arrival of the port registers, and sign-off holds each of
+# them within 0.5 ns of it, so those more than port_skew_aim after the mean
+# are clocked from higher up the tree.
+set port_skew_aim 0.3
+proc clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+# Registers that a stream port reaches through buffers and inverters alone
+proc registers_behind {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    set wanted [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+    if {!$wanted} {
+      continue
+    }
+    if {[regexp {^sg13g2_s?df} $master_name]} {
+      lappend found $inst
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master_name]} {
+      if {$direction eq "OUTPUT"} {
+        set pin_name A
+      } elseif {[string match sg13g2_inv* $master_name]} {
+        set pin_name Y
+      } else {
+        set pin_name X
+      }
+      lappend found {*}[registers_behind [[$inst findITerm $pin_name] getNet] $direction]
+    }
+  }
+  return $found
+}
+
+proc port_registers {} {
+  set registers [dict create]
+  foreach bterm [$::block getBTerms] {
+    if {![regexp {^(fin_t|wgt_t|fout_t)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach inst [registers_behind [$bterm getNet] [$bterm getIoType]] {
+      dict set registers [$inst getName] $inst
+    }
+  }
+  return [dict values $registers]
+}
+
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# The net above a clock net, if a buffer drives it
+proc net_above {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|clkbuf)} [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+# Moves a clock input to another net, whose wires are routed again
+proc move_clock_input {iterm net} {
+  foreach wired [list [$iterm getNet] $net] {
+    if {[$wired getWire] ne "NULL"} {
+      odb::dbWire_destroy [$wired getWire]
+    }
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# A late register takes its clock from the net above its own, or else its
+# leaf buffer does, where the fanout limit of 8 allows.
+proc bring_port_clocks_forward {} {
+  set registers [port_registers]
+  set total 0.0
+  foreach inst $registers {
+    set total [expr {$total + [clock_arrival $inst]}]
+  }
+  set mean [expr {$total / [llength $registers]}]
+  set moved 0
+  foreach inst $registers {
+    set clock_pin [$inst findITerm CLK]
+    for {set step 0} {$step < 6 && [clock_arrival $inst] - $mean > $::port_skew_aim} {incr step} {
+      set net [$clock_pin getNet]
+      set upper_net [net_above $net]
+      if {$upper_net eq "NULL"} {
+        break
+      }
+      if {[load_count $upper_net] < 8} {
+        move_clock_input $clock_pin $upper_net
+        incr moved
+        continue
+      }
+      set top_net [net_above $upper_net]
+      if {$top_net eq "NULL" || [load_count $top_net] >= 8} {
+        break
+      }
+      move_clock_input [[[$net getFirstOutput] getInst] findITerm A] $top_net
+      incr moved
+    }
+    if {[clock_arrival $inst] - $mean > $::port_skew_aim} {
+      puts [format "eco: %s still %.3f ns after the mean" [$inst getName] [expr {[clock_arrival $inst] - $mean}]]
+    }
+  }
+  puts [format "eco: %d port registers, mean clock arrival %.3f ns, %d clock inputs moved up the tree" \
+    [llength $registers] $mean $moved]
+}
+
+set sram_outputs [loaded_sram_outputs]
 puts "eco: [llength $sram_outputs] SRAM outputs above 85% of their load limit"
+set logic_ports [ports_meeting_logic]
+puts "eco: [llength $logic_ports] ports meet logic without a buffer"
 
 # The round frees the filler sites, repairs with buffers and sizing on the
 # extracted wires, and routes again the nets whose cells are new, resized or
 # moved. With the old cells locked, the repair found no room for its buffers
 # and sizes (runs/13), so legalization may move them by a few sites.
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $sram_outputs] > 0} {
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $sram_outputs] > 0
+    || [llength $logic_ports] > 0} {
   foreach inst [$block getInsts] {
     if {[string match FILL_* [$inst getName]]} {
       odb::dbInst_destroy $inst
     }
   }
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
+  set before [placement_snapshot]
 
   global_route -start_incremental
 
@@ -88,47 +403,40 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $sram
   }
   puts "eco: [llength $chain] buffers taken off the failing paths"
 
-  set dbu [$block getDefUnits]
-  set sram_buffer_count 0
-  foreach iterm $sram_outputs {
-    lassign [$iterm getAvgXY] found x y
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name sram_output_buffer_$sram_buffer_count -net_name sram_output_$sram_buffer_count
-    incr sram_buffer_count
-  }
+  buffer_sram_outputs $sram_outputs
+  puts "eco: [buffer_ports_meeting_logic $logic_ports] port buffers"
+  bring_port_clocks_forward
 
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
+  check_placement
+  release_sram_buffers
 
-  set changed 0
-  set rerouted 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-      }
-    }
-  }
-  puts "eco: $changed cells new, resized or moved, $rerouted nets routed again"
+  reroute_changed $before
   global_route -end_incremental
 
   detailed_route -output_drc $build_dir/reports/5_eco.drc.rpt -verbose 1 {*}[route_time_options]
+  extract_routed $build_dir/5_eco.spef
+  eco_slacks "after the first route"
+
+  # A rerouted SRAM output can come out longer than before the round, so the
+  # loads are read again on the new wires, and a second short round buffers
+  # those still near the limit.
+  set sram_outputs [loaded_sram_outputs]
+  puts "eco: [llength $sram_outputs] SRAM outputs above 85% of their load limit after the route"
+  if {[llength $sram_outputs] > 0} {
+    set before [placement_snapshot]
+    global_route -start_incremental
+    buffer_sram_outputs $sram_outputs
+    detailed_placement
+    check_placement
+    release_sram_buffers
+    reroute_changed $before
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/reports/5_eco.drc.rpt -verbose 1 {*}[route_time_options]
+  }
   filler_placement -prefix FILL_ $fill_cells
   connect_supplies
   extract_routed $build_dir/5_eco.spef
