@@ -178,21 +178,25 @@ proc ports_meeting_logic {} {
   return $ports
 }
 
+# The port keeps its net, whose name is the port's, so that a written netlist
+# has one signal of that name. The rest of the net moves to a new one.
 proc buffer_ports_meeting_logic {bterms} {
   set master [[ord::get_db] findMaster sg13g2_buf_4]
   set count 0
   foreach bterm $bterms {
     set net [$bterm getNet]
     set inst [odb::dbInst_create $::block $master port_buffer_$count]
-    set port_net [odb::dbNet_create $::block port_net_$count]
-    $bterm disconnect
-    $bterm connect $port_net
+    set inner_net [odb::dbNet_create $::block port_net_$count]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-      [$inst findITerm A] connect $port_net
-      [$inst findITerm X] connect $net
-    } else {
       [$inst findITerm A] connect $net
-      [$inst findITerm X] connect $port_net
+      [$inst findITerm X] connect $inner_net
+    } else {
+      [$inst findITerm A] connect $inner_net
+      [$inst findITerm X] connect $net
     }
     set box [$bterm getBBox]
     $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -237,6 +241,16 @@ proc reroute_changed {before} {
     }
   }
   puts "eco: $changed cells new, resized or moved, $rerouted nets routed again"
+}
+
+# Legalization and the incremental route that close a round
+proc legalize_and_route {before} {
+  detailed_placement
+  check_placement
+  release_sram_buffers
+  reroute_changed $before
+  global_route -end_incremental
+  detailed_route -output_drc $::build_dir/reports/5_eco.drc.rpt -verbose 1 {*}[route_time_options]
 }
 
 # Port registers whose clock comes late. The port budgets are set against
@@ -410,14 +424,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $sram
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-  check_placement
-  release_sram_buffers
-
-  reroute_changed $before
-  global_route -end_incremental
-
-  detailed_route -output_drc $build_dir/reports/5_eco.drc.rpt -verbose 1 {*}[route_time_options]
+  legalize_and_route $before
   extract_routed $build_dir/5_eco.spef
   eco_slacks "after the first route"
 
@@ -430,12 +437,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $sram
     set before [placement_snapshot]
     global_route -start_incremental
     buffer_sram_outputs $sram_outputs
-    detailed_placement
-    check_placement
-    release_sram_buffers
-    reroute_changed $before
-    global_route -end_incremental
-    detailed_route -output_drc $build_dir/reports/5_eco.drc.rpt -verbose 1 {*}[route_time_options]
+    legalize_and_route $before
   }
   filler_placement -prefix FILL_ $fill_cells
   connect_supplies
