@@ -119,7 +119,7 @@ clean clone and judged by one whole sign-off run (``runs/12-first-signoff.rst``)
      - The ``fusion_swish`` unit bench passes over all 256 inputs at each ``fs``; every output beat of the bench runs matches the model.
    * - DR-6
      - met
-     - Whole sign-off of the routed layout (runs/16): every SRAM pin meets setup and hold in ``func`` and ``mbist`` at slow, typical and fast, with at least 0.222 ns at each pin. The read paths of the 1024x64 macros are the closest at slow. Two SRAM outputs carry more than their 64 fF load limit, which is an electrical miss of the route, not of the clock branch.
+     - Whole sign-off of the routed layout (runs/16): every SRAM pin meets setup and hold in ``func`` and ``mbist`` at slow, typical and fast, with at least 0.222 ns at each pin. The read paths of the 1024x64 macros are the closest at slow. Two SRAM outputs carried more than their 64 fF load limit there; the ECO round of runs/17 buffers them at their pins, and the whole sign-off of runs/17 finds none over the limit.
    * - DR-7
      - met
      - ``workload`` and ``stalls`` pass; ``weight_tail`` passed in the area-cut runs outside the sign-off set.

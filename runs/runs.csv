@@ -33,3 +33,12 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_gcells,drc,cell_
 15d,f019fde,global route (stopped in detailed route),-0.60,,-0.29,61209,219882,,,15-fanout-copies.rst
 15e,ce78d0a,route and ECO (final),-1.067,-21.7,0.067,49613,0,2.466,,15-fanout-copies.rst
 16,ce78d0a,whole sign-off,-0.977,-12.2,0.000,,0,2.466,,16-whole-signoff.rst
+17a,working tree,ECO round (trial),-1.132,,0.064,,,,,17-eco-ports-clocks.rst
+17b,working tree,ECO round (trial),-1.054,,0.063,,42,,,17-eco-ports-clocks.rst
+17c,working tree,ECO round (trial),-1.035,,0.063,,0,,,17-eco-ports-clocks.rst
+17c,working tree,sign-off --only slack electrical clocks,-0.838,-9.7,-0.015,,,,,17-eco-ports-clocks.rst
+17d,working tree,ECO round (trial),-1.041,-53.6,0.063,,0,,,17-eco-ports-clocks.rst
+17e,731ebee,route and ECO (final),-1.052,-20.4,0.066,,0,2.467,,17-eco-ports-clocks.rst
+17p,working tree,global route of packed compare arrays (stopped in detailed route),-3.267,,-0.811,,127419,,120616,17-eco-ports-clocks.rst
+17f,107768c,route and ECO (final; CI on a clean clone),-1.073,-20.9,0.066,,0,2.467,,17-eco-ports-clocks.rst
+17f,107768c,whole sign-off,-0.875,-10.4,0.066,,0,2.467,,17-eco-ports-clocks.rst

@@ -11,53 +11,54 @@ block. The design holds 24 SRAM macros and about 121,000 cells after synthesis.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the final layout of the whole sign-off run (`runs/16`): the
-route of commit `e220e6e` with the ECO of `ce78d0a`, Metal1 to Metal3. The 24
-SRAMs stand in three columns with channels between them, the pointwise weights
-in the north, the partial sums around the central array band, the line buffers
-in the south, the logic in the channels and the east strip, and the keep-out in
-the north-east corner.
+The picture shows the final layout of the whole sign-off run (`runs/17`): the
+route of commit `e220e6e` with the ECO round of `107768c`, Metal1 to Metal3.
+The 24 SRAMs stand in three columns with channels between them, the pointwise
+weights in the north, the partial sums around the central array band, the line
+buffers in the south, the logic in the channels and the east strip, and the
+keep-out in the north-east corner.
 
 **Status: not signed off.** The route closes, and sign-off finds no DRC
-(density included), LVS, antenna or routing fault. Setup at the slow corner
-misses by 0.98 ns on 39 endpoints (the adder trees of the pointwise dot
-products and the depthwise first stage), recovery by 0.05 ns on 5 reset
-endpoints, and port skew by 0.10 ns on 3 input registers. Two SRAM outputs are
-over their load limit, and 67 ports have no port buffer. The sign-off's check
-of the final netlist against the RTL finds 33 registers of the job-order
-compare rounds different. Utilization misses its target. Every miss is listed
-with its figure in `signoff/pending`. The RTL was frozen at `855638f`; one later
-change to `fout_tx` has its reason in `doc/specification.rst`.
+(density included), LVS, antenna, routing or electrical fault, and port skew is
+met. Setup at the slow corner misses by 0.88 ns on 39 endpoints (the adder
+trees of the pointwise dot products), recovery by 0.09 ns on 5 reset
+endpoints, and clock slew by 78 ps on 18 clock pins at typical. The sign-off's
+check of the final netlist against the RTL finds 33 registers of the job-order
+compare rounds different, which is listed as a fault of that check
+(`runs/17`), and the own equivalence proof of the final netlist passes.
+Utilization misses its target. Every miss is listed with its figure in
+`signoff/pending`. The RTL was frozen at `855638f`; one later change to
+`fout_tx` has its reason in `doc/specification.rst`.
 
 ## Targets
 
 Figures from the commit and run named in each row. "Whole sign-off" is the run
-of `runs/16` on the final layout of `build/flow` from commit `ce78d0a` (the
-route of `e220e6e`, the ECO of `ce78d0a`, metal fill and Activ fill), which the
-clean-clone CI run of `4be9826` rebuilt byte for byte.
+of `runs/17` on the final layout of `build/flow` from commit `107768c` (the
+route of `e220e6e`, the ECO round of `107768c`, metal fill and Activ fill),
+which the clean-clone CI run of `107768c` rebuilt byte for byte.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| layer time | at most 230,000 cycles | 229,213 cycles | bench `workload`, whole sign-off |
-| setup, every mode, slow corner | met | missed in `func` and `mbist`: -0.977 ns, 39 endpoints, TNS -12.2 ns (dot-product adder trees, depthwise first stage); recovery -0.048 ns on 5 endpoints of the core reset; `shift` and `capture` met | whole sign-off, `runs/16` |
-| hold and removal, every mode and corner | met | met (closest +0.0001 ns, `capture` at fast) | whole sign-off, `runs/16` |
-| SRAM pins (setup and hold) | met | met, at least 0.222 ns at every pin | whole sign-off, `runs/16` |
-| port skew | 0.5 ns from the mean | 0.595 ns at slow on 3 of 280 `fin_rx` port registers; met at typical and fast | whole sign-off, `runs/16` |
-| slew, capacitance, port buffers | met | two SRAM outputs at 70.0 and 68.8 fF against 64 fF at slow; 67 ports drive logic without a buffer | whole sign-off, `runs/16` |
-| static IR drop | 1.6% at the measured peak | 0.32% on VDD (3.85 mV), at 212 mW | whole sign-off, `runs/16` |
-| antennas | none | none | whole sign-off, `runs/16` |
-| DRC, LVS | clean | clean: main deck, well deck, every density rule (Activ 37.68%); the extra rule decks not run | whole sign-off, `runs/16` |
-| router | no violation | 0 violations, 0 antenna nets | CI on a clean clone, commit `4be9826` (`runs/15`) |
+| layer time | at most 230,000 cycles | 229,213 cycles | bench `workload`, whole sign-off `runs/17` |
+| setup, every mode, slow corner | met | missed in `func` and `mbist`: -0.875 ns, 39 endpoints, TNS -10.4 ns (dot-product adder trees); recovery -0.090 ns on 5 endpoints of the core reset; `shift` and `capture` met | whole sign-off, `runs/17` |
+| hold and removal, every mode and corner | met | met | whole sign-off, `runs/17` |
+| SRAM pins (setup and hold) | met | met in `runs/16` (at least 0.222 ns at every pin); not rerun on the layout of `runs/17` | `make macro-pin-timing`, `runs/16` |
+| port skew | 0.5 ns from the mean | met at every corner | whole sign-off, `runs/17` |
+| slew, capacitance, port buffers | met | met: no SRAM output over 64 fF, every port that meets logic buffered; clock slew 228 ps against 150 ps at typical on 18 clock pins | whole sign-off, `runs/17` |
+| static IR drop | 1.6% at the measured peak | passed at 212 mW | whole sign-off, `runs/17` |
+| antennas | none | none | whole sign-off, `runs/17` |
+| DRC, LVS | clean | clean: main deck, well deck, every density rule; the extra rule decks not run | whole sign-off, `runs/17` |
+| router | no violation | 0 violations, 0 antenna nets | CI on a clean clone, commit `107768c` (`runs/17`) |
 | decap | at least 4% of cell area | 6.01% | `make check-layout`, `runs/15` |
 | spare cells | 1% of instances, one group within 250 um | 1.02%, 123 groups, worst 211 um, inputs tied | `make check-layout`, `runs/15` |
 | die area | within 7 mm2, 1.3:1, fixed at RTL freeze | 6.997 mm2, 3,016 x 2,320 um (the limit; 62% would need 7.67 mm2) | `doc/floorplan.rst` |
-| utilization | 62% | 76.8% placed, 81.1% final | CI, commit `4be9826` |
+| utilization | 62% | 76.8% placed, 81.1% final | CI, commits `4be9826` and `107768c` |
 | keep-out, pin sides, macro orientation, routing layers | as specified | met | `make check-floorplan`, `make check-layout` |
-| scan | 8 chains within 1% | 2,325 flops each, shift simulation of the final netlist passes | `make check-floorplan scan-sim`, `runs/16` |
-| memory BIST on the final netlist | passes | passes | sign-off `gatesim`, `runs/16` |
-| coverage | 90% of lines and branches | 99.8% and 99.7% | sign-off `coverage`, `runs/16` |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 15 of 20 | sign-off `mutants`, `runs/16` |
-| equivalence, final netlist and RTL | proved | sign-off `equiv` (final against synthesis) passes; the own proof of the final netlist against the RTL passes (CI, `4be9826`); sign-off `rtl` finds 33 registers of the job-order compare rounds different | `runs/16`, CI |
+| scan | 8 chains within 1% | 2,325 flops each; shift simulation passed on the final netlist of `runs/16`, not rerun on that of `runs/17` | `make check-floorplan scan-sim`, `runs/16` |
+| memory BIST on the final netlist | passes | passes | sign-off `gatesim`, `runs/17` |
+| coverage | 90% of lines and branches | passed | sign-off `coverage`, `runs/17` |
+| mutants | 26 of 30, and 14 of 20 in control | passed | sign-off `mutants`, `runs/17` |
+| equivalence, final netlist and RTL | proved | sign-off `equiv` (final against synthesis) passes; the own proof of the final netlist against the RTL passes (CI, `107768c`); sign-off `rtl` finds 33 registers of the job-order compare rounds different, listed as a fault of that check | `runs/17`, CI |
 
 ## What is closed and what is open
 
@@ -74,7 +75,7 @@ Closed:
 - The flow from synthesis through scan, clock trees, spare cells, routing,
   antenna repair, decap, the ECO round on extracted wires, metal fill, the
   merged GDS and its Activ fill, driven by `make` and run by CI on a clean clone
-  (44 minutes for commit `4be9826`, beside a sign-off run), with gates against `signoff/pending`; hand-off views
+  (commit `107768c` passed, beside a sign-off run), with gates against `signoff/pending`; hand-off views
   (`make views`) and `make signoff`.
 - A closed route: no router fault, no antenna, LVS clean, DRC clean with every
   density rule met.
@@ -82,20 +83,23 @@ Closed:
   utilization, grid current density and SRAM pin timing, each seen to fail on a
   bad input; the own equivalence proof of the final netlist.
 - The whole sign-off in every mode at the slow, typical and fast corners, run
-  to its verdict (`runs/16-whole-signoff.rst`).
+  to its verdict (`runs/17-eco-ports-clocks.rst`).
+- SRAM output loads, port buffers and port skew, mended by the ECO round
+  (`runs/17`).
 
 Open (each with its figure in `signoff/pending`):
 
-- Setup at slow: -0.98 ns on the dot-product adder trees and the depthwise
-  first stage; recovery -0.05 ns on the far ends of the core reset. Register
-  copies of the activation, the depthwise pair count and the reset took these
-  paths off the worst list after the clock tree, but their layout did not
-  route, and they were taken back (`runs/15`).
-- Port skew 0.595 ns on three `fin_rx` input registers; two SRAM outputs over
-  their load limit; 67 ports without a port buffer.
+- Setup at slow: -0.88 ns on the dot-product adder trees; recovery -0.09 ns on
+  the far ends of the core reset. Register copies took these paths off the
+  worst list after the clock tree, but their layout did not route (`runs/15`),
+  and setup repair on the routed database takes every step back (`runs/17`).
+- Clock slew 228 ps at typical on 18 clock pins, where the ECO round moved clock
+  inputs up the tree to mend port skew (`runs/17`).
 - Sign-off `rtl`: 33 registers of the job-order compare rounds differ in next
-  state from the check's reading of the RTL, where a strict proof against
-  synthesis's own reading finds them equal (`runs/16`).
+  state. The check's front end keeps element 0 of a one-bit unpacked array in
+  the top bit of its vector, and the pairing that follows is taken for a fault
+  of the check; the equivalence checker's strict proof stands in. Packing the
+  two arrays gave a netlist whose layout did not route (`runs/17`).
 - Utilization is 76.8% against 62%.
 - The extra rule decks were left out of the whole run, as a release run does
   above 10,000 cells.
