@@ -42,7 +42,7 @@ which the clean-clone CI run of `107768c` rebuilt byte for byte.
 | layer time | at most 230,000 cycles | 229,213 cycles | bench `workload`, whole sign-off `runs/17` |
 | setup, every mode, slow corner | met | missed in `func` and `mbist`: -0.875 ns, 39 endpoints, TNS -10.4 ns (dot-product adder trees); recovery -0.090 ns on 5 endpoints of the core reset; `shift` and `capture` met | whole sign-off, `runs/17` |
 | hold and removal, every mode and corner | met | met | whole sign-off, `runs/17` |
-| SRAM pins (setup and hold) | met | met in `runs/16` (at least 0.222 ns at every pin); not rerun on the layout of `runs/17` | `make macro-pin-timing`, `runs/16` |
+| SRAM pins (setup and hold) | met | met in `runs/16` (at least 0.222 ns at every pin); not rerun on the layout of `runs/17` | whole sign-off, `runs/16` |
 | port skew | 0.5 ns from the mean | met at every corner | whole sign-off, `runs/17` |
 | slew, capacitance, port buffers | met | met: no SRAM output over 64 fF, every port that meets logic buffered; clock slew 228 ps against 150 ps at typical on 18 clock pins | whole sign-off, `runs/17` |
 | static IR drop | 1.6% at the measured peak | passed at 212 mW | whole sign-off, `runs/17` |
