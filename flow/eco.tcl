@@ -369,6 +369,247 @@ proc bring_port_clocks_forward {} {
     [llength $registers] $mean $moved]
 }
 
+# Useful skew. A register that misses setup at its data pin, while the paths
+# that it starts have slack, takes its clock later through a short chain of
+# buffers behind its leaf net: the chain delays its capture edge by what the
+# miss needs, and never by more than the slack of the paths that it starts
+# leaves over the setup margin, nor by more than its hold slack at the data pin
+# less skew_hold_reserve. Port registers keep their clocks, since the
+# port budgets count from their mean arrival. The registers of one leaf net
+# that miss share one chain. Hold into these registers is repaired after.
+set skew_cell sg13g2_buf_2
+set skew_stages_max 16
+set skew_hold_reserve 0.2
+set skew_stage_delay 0.11
+set skew_count 0
+proc setup_slack_from {pin} {
+  set paths [find_timing_paths -path_delay max -from $pin -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc delay_late_captures {} {
+  set keep [dict create]
+  foreach inst [port_registers] {
+    dict set keep [$inst getName] 1
+  }
+  set groups [dict create]
+  set skipped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                  -slack_max $::setup_margin] {
+    set pin_name [get_full_name [get_property $path endpoint]]
+    if {![regexp {^(.*)/D$} $pin_name -> inst_name]} {
+      continue
+    }
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL" || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[dict exists $keep $inst_name]} {
+      incr skipped
+      continue
+    }
+    set slack [get_property $path slack]
+    set clock_pin [get_pins $inst_name/CLK]
+    set ahead [setup_slack_from $clock_pin]
+    if {$ahead eq ""} {
+      incr skipped
+      continue
+    }
+    set need [expr {$::setup_margin - $slack}]
+    set spare [expr {$ahead - $::setup_margin}]
+    # A later capture edge takes as much from hold at the data pin, at the
+    # slow corner in full, so hold there bounds the delay too.
+    set hold_paths [find_timing_paths -path_delay min -to [get_pins $pin_name] -group_path_count 1]
+    if {[llength $hold_paths] > 0} {
+      set spare [expr {min($spare, [get_property [lindex $hold_paths 0] slack] - $::skew_hold_reserve)}]
+    }
+    if {$spare < 0.05} {
+      incr skipped
+      continue
+    }
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend groups $leaf [list $inst_name $need $spare]
+  }
+  set chains 0
+  set stages 0
+  dict for {leaf members} $groups {
+    set need 0.0
+    set spare 1e9
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member inst_name member_need member_spare
+      set need [expr {max($need, $member_need)}]
+      set spare [expr {min($spare, $member_spare)}]
+      lappend pins [get_pins $inst_name/CLK]
+      set box [[$::block findInst $inst_name] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set delay [expr {min($need + 0.05, $spare)}]
+    set x [expr {double($sum_x) / [llength $members] / $::dbu}]
+    set y [expr {double($sum_y) / [llength $members] / $::dbu}]
+    set first [lindex $pins 0]
+    set base [get_property $first arrival_max_rise]
+    set added 0.0
+    for {set stage 0} {$stage < $::skew_stages_max && $added + $::skew_stage_delay <= $delay} {incr stage} {
+      set name clock_delay_${::skew_count}_$stage
+      insert_buffer -load_pins $pins -buffer_cell $::skew_cell -location [list $x $y] \
+        -buffer_name $name -net_name $name
+      set driver [[[[$::block findInst [get_full_name [get_cells -of_objects $first]]] findITerm CLK] getNet] getFirstOutput]
+      set_dont_touch [get_cells [[$driver getInst] getName]]
+      set added [expr {[get_property $first arrival_max_rise] - $base}]
+      incr stages
+    }
+    if {$stage == 0} {
+      continue
+    }
+    puts [format "eco: %d registers of %s miss by up to %.3f ns: clock later by %.3f ns in %d stages (bound %.3f ns)" \
+      [llength $members] $leaf $need $added $stage $spare]
+    incr ::skew_count
+    incr chains
+  }
+  puts "eco: $chains clock chains of $stages buffers for useful skew, $skipped late registers left as they are"
+}
+
+# Recovery. The core reset reaches its registers through long strings of
+# buffers that earlier repairs laid along the fanout, and the far ends miss
+# recovery at the sign-off's extraction (runs/17). Reset pins within the setup
+# margin of a miss take a buffer of their own, fed from the first buffer of
+# their string that has room for one more load; repair_design then buffers the
+# new net for slew.
+proc tap_late_resets {} {
+  set taps [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                  -slack_max $::setup_margin] {
+    set end_name [get_full_name [get_property $path endpoint]]
+    if {![regexp {/RESET_B$} $end_name]} {
+      continue
+    }
+    set tap ""
+    foreach point [lrange [get_property $path points] 1 end] {
+      set pin_name [get_full_name [get_property $point pin]]
+      if {![regexp {^(.*)/X$} $pin_name -> driver_name]} {
+        continue
+      }
+      set driver [$::block findInst $driver_name]
+      if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set net [[$driver findITerm X] getNet]
+      if {[load_count $net] < 7} {
+        set tap [$net getName]
+        break
+      }
+    }
+    if {$tap eq ""} {
+      puts "eco: no tap for $end_name"
+      continue
+    }
+    dict lappend taps $tap $end_name
+  }
+  set count 0
+  dict for {tap pin_names} $taps {
+    set pins {}
+    set old_nets {}
+    foreach pin_name $pin_names {
+      lappend pins [get_pins $pin_name]
+      regexp {^(.*)/RESET_B$} $pin_name -> inst_name
+      lappend old_nets [[[$::block findInst $inst_name] findITerm RESET_B] getNet]
+    }
+    # The new buffer stands beside the driver of the tap net, so that the tap
+    # net takes only a short stub; its own net carries the long way.
+    lassign [[[$::block findNet $tap] getFirstOutput] getAvgXY] found x y
+    set x [expr {double($x) / $::dbu}]
+    set y [expr {double($y) / $::dbu}]
+    set name reset_tap_$count
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+      -buffer_name $name -net_name $name -load_pins_on_diff_nets
+    regexp {^(.*)/RESET_B$} [lindex $pin_names 0] -> inst_name
+    set buffer [[[[$::block findInst $inst_name] findITerm RESET_B] getNet] getFirstOutput]
+    set input [[$buffer getInst] findITerm A]
+    set tap_net [$::block findNet $tap]
+    foreach net [concat $old_nets [list [$input getNet] $tap_net]] {
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    $input disconnect
+    $input connect $tap_net
+    puts "eco: [llength $pins] reset pins fed from $tap by [[$buffer getInst] getName]"
+    incr count
+  }
+  puts "eco: $count reset taps"
+}
+
+# Clock edges. Sign-off holds clock pins to 150 ps at the typical corner; the
+# flow times the slow one, where edges are about half as slow again. A leaf
+# whose register pins are slower than clock_slew_aim there gets a stronger
+# driver, and so does the buffer ahead of it if its own input is slow.
+set clock_slew_aim 0.2
+set stronger [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
+  sg13g2_buf_8 sg13g2_buf_16]
+proc slow_clock_pins {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"
+        && [get_property [get_pins [$inst getName]/CLK] slew_max_rise] > $::clock_slew_aim} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc sharpen_clock_edges {} {
+  set resized 0
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers [dict create]
+    foreach inst [$::block getInsts] {
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+      }
+      if {[get_property [get_pins [$inst getName]/CLK] slew_max_rise] <= $::clock_slew_aim} {
+        continue
+      }
+      set driver [[$clock_pin getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set driver_inst [$driver getInst]
+      dict set drivers [$driver_inst getName] $driver_inst
+      set input [$driver_inst findITerm A]
+      if {$input ne "NULL" && [get_property [get_pins [$driver_inst getName]/A] slew_max_rise] > $::clock_slew_aim} {
+        set upper [[$input getNet] getFirstOutput]
+        if {$upper ne "NULL"} {
+          dict set drivers [[$upper getInst] getName] [$upper getInst]
+        }
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    foreach {name inst} $drivers {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $::stronger $master]} {
+        continue
+      }
+      # The buffers of the useful-skew chains are kept from repairs, not from this
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell [get_cells $name] [dict get $::stronger $master]
+      $inst setDoNotTouch $kept
+      incr resized
+    }
+  }
+  puts "eco: $resized clock buffers made stronger for clock-pin slew"
+}
+
 set sram_outputs [loaded_sram_outputs]
 puts "eco: [llength $sram_outputs] SRAM outputs above 85% of their load limit"
 set logic_ports [ports_meeting_logic]
@@ -420,6 +661,10 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $sram
   buffer_sram_outputs $sram_outputs
   puts "eco: [buffer_ports_meeting_logic $logic_ports] port buffers"
   bring_port_clocks_forward
+  tap_late_resets
+  eco_slacks "after the reset taps"
+  delay_late_captures
+  eco_slacks "after the clock chains"
 
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin
@@ -433,16 +678,22 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $sram
   # those still near the limit.
   set sram_outputs [loaded_sram_outputs]
   puts "eco: [llength $sram_outputs] SRAM outputs above 85% of their load limit after the route"
-  if {[llength $sram_outputs] > 0} {
+  # Clock edges are read on the routed wires too, since the first round
+  # routed the clock nets whose inputs moved.
+  set slow_clock_pins [slow_clock_pins]
+  puts "eco: $slow_clock_pins register clock pins slower than [expr {$clock_slew_aim * 1000}] ps after the route"
+  if {[llength $sram_outputs] > 0 || $slow_clock_pins > 0} {
     set before [placement_snapshot]
     global_route -start_incremental
     buffer_sram_outputs $sram_outputs
+    sharpen_clock_edges
     legalize_and_route $before
   }
   filler_placement -prefix FILL_ $fill_cells
   connect_supplies
   extract_routed $build_dir/5_eco.spef
   eco_slacks after
+  puts "eco: [slow_clock_pins] register clock pins slower than [expr {$clock_slew_aim * 1000}] ps at the end"
 } else {
   file copy -force $build_dir/reports/5_route.drc.rpt $build_dir/reports/5_eco.drc.rpt
 }
