@@ -42,3 +42,11 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_gcells,drc,cell_
 17p,working tree,global route of packed compare arrays (stopped in detailed route),-3.267,,-0.811,,127419,,120616,17-eco-ports-clocks.rst
 17f,107768c,route and ECO (final; CI on a clean clone),-1.073,-20.9,0.066,,0,2.467,,17-eco-ports-clocks.rst
 17f,107768c,whole sign-off,-0.875,-10.4,0.066,,0,2.467,,17-eco-ports-clocks.rst
+18-route,90116b2,route (flow rebuilt on a new machine),-1.120,-20.75,-0.591,,0,,,18-useful-skew-reset-taps.rst
+18-eco,90116b2,ECO round of run 17 on that route,-1.069,-19.96,0.064,,0,,,18-useful-skew-reset-taps.rst
+18a,working tree,repair_clock_tree -useful_skew (round undone),-1.069,-19.96,0.064,,,,,18-useful-skew-reset-taps.rst
+18b,working tree,repair_routed_timing -all_gains (no round kept),-1.069,-19.96,0.064,,,,,18-useful-skew-reset-taps.rst
+18c,working tree,ECO round with skew chains bounded by slack ahead (first route; stopped),-1.156,,-1.500,,,,,18-useful-skew-reset-taps.rst
+18e,eb2457d,route and ECO (final),-0.263,-1.2,0.060,,0,2.469,,18-useful-skew-reset-taps.rst
+18e,eb2457d,sign-off --only slack electrical clocks,-0.133,-1.90,0.028,,,,,18-useful-skew-reset-taps.rst
+18e,eb2457d,whole sign-off,-0.133,-1.90,0.028,,0,2.469,,18-useful-skew-reset-taps.rst

@@ -11,21 +11,22 @@ block. The design holds 24 SRAM macros and about 121,000 cells after synthesis.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the final layout of the whole sign-off run (`runs/17`): the
-route of commit `e220e6e` with the ECO round of `107768c`, Metal1 to Metal3.
+The picture shows the final layout of the whole sign-off run (`runs/18`): the
+route of commit `e220e6e` with the ECO round of `eb2457d`, Metal1 to Metal3.
 The 24 SRAMs stand in three columns with channels between them, the pointwise
 weights in the north, the partial sums around the central array band, the line
 buffers in the south, the logic in the channels and the east strip, and the
 keep-out in the north-east corner.
 
-**Status: not signed off.** The route closes, and sign-off finds no DRC
-(density included), LVS, antenna, routing or electrical fault, and port skew is
-met. Setup at the slow corner misses by 0.88 ns on 39 endpoints (the adder
-trees of the pointwise dot products), recovery by 0.09 ns on 5 reset
-endpoints, and clock slew by 78 ps on 18 clock pins at typical. The sign-off's
-check of the final netlist against the RTL finds 33 registers of the job-order
-compare rounds different, which is listed as a fault of that check
-(`runs/17`), and the own equivalence proof of the final netlist passes.
+**Status: not signed off** (whole sign-off `SIGNOFF OPEN`, 27 checks passed,
+`slack` and `rtl` open, `runs/18`). The route closes, and sign-off finds no DRC
+(density included), LVS, antenna, routing, electrical or clock fault; recovery,
+hold, removal, clock slew and port skew are met. Setup at the slow corner
+misses by 0.133 ns on 24 endpoints, worst on the read paths of the line-buffer
+SRAMs (`runs/18`). The sign-off's check of the final netlist against the RTL
+finds 33 registers of the job-order compare rounds different, which is listed
+as a fault of that check (`runs/17`, `runs/18`), and the own equivalence proof
+of the final netlist passes.
 Utilization misses its target. Every miss is listed with its figure in
 `signoff/pending`. The RTL was frozen at `855638f`; one later change to
 `fout_tx` has its reason in `doc/specification.rst`.
@@ -33,32 +34,32 @@ Utilization misses its target. Every miss is listed with its figure in
 ## Targets
 
 Figures from the commit and run named in each row. "Whole sign-off" is the run
-of `runs/17` on the final layout of `build/flow` from commit `107768c` (the
-route of `e220e6e`, the ECO round of `107768c`, metal fill and Activ fill),
-which the clean-clone CI run of `107768c` rebuilt byte for byte.
+of `runs/18` on the final layout of `build/flow` from commit `eb2457d` (the
+route of `e220e6e`, the ECO round of `eb2457d`, metal fill and Activ fill),
+which the clean-clone CI run of `eb2457d` rebuilt byte for byte.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| layer time | at most 230,000 cycles | 229,213 cycles | bench `workload`, whole sign-off `runs/17` |
-| setup, every mode, slow corner | met | missed in `func` and `mbist`: -0.875 ns, 39 endpoints, TNS -10.4 ns (dot-product adder trees); recovery -0.090 ns on 5 endpoints of the core reset; `shift` and `capture` met | whole sign-off, `runs/17` |
-| hold and removal, every mode and corner | met | met | whole sign-off, `runs/17` |
-| SRAM pins (setup and hold) | met | met in `runs/16` (at least 0.222 ns at every pin); not rerun on the layout of `runs/17` | whole sign-off, `runs/16` |
-| port skew | 0.5 ns from the mean | met at every corner | whole sign-off, `runs/17` |
-| slew, capacitance, port buffers | met | met: no SRAM output over 64 fF, every port that meets logic buffered; clock slew 228 ps against 150 ps at typical on 18 clock pins | whole sign-off, `runs/17` |
-| static IR drop | 1.6% at the measured peak | passed at 212 mW | whole sign-off, `runs/17` |
-| antennas | none | none | whole sign-off, `runs/17` |
-| DRC, LVS | clean | clean: main deck, well deck, every density rule; the extra rule decks not run | whole sign-off, `runs/17` |
-| router | no violation | 0 violations, 0 antenna nets | CI on a clean clone, commit `107768c` (`runs/17`) |
-| decap | at least 4% of cell area | 6.01% | `make check-layout`, `runs/15` |
-| spare cells | 1% of instances, one group within 250 um | 1.02%, 123 groups, worst 211 um, inputs tied | `make check-layout`, `runs/15` |
+| layer time | at most 230,000 cycles | 229,213 cycles | bench `workload`, whole sign-off `runs/18` |
+| setup, every mode, slow corner | met | missed in `func` and `mbist`: -0.133 ns, 24 endpoints, TNS -1.90 ns (SRAM read paths of the line buffers, dot-product adder trees); recovery met; `shift` and `capture` met | whole sign-off, `runs/18` |
+| hold and removal, every mode and corner | met | met (hold +0.028 ns at worst) | whole sign-off, `runs/18` |
+| SRAM pins (setup and hold) | met | setup at the SRAM outputs -0.180 ns at slow (`g_lb_big_sram[0]` `A_DOUT[56]`, the same path as the setup miss); hold at the SRAM inputs +0.024 ns at fast, setup at the inputs +0.535 ns | `make macro-pin-timing` on the parasitics of the whole sign-off, `runs/18` |
+| port skew | 0.5 ns from the mean | met at every corner | whole sign-off, `runs/18` |
+| slew, capacitance, port buffers | met | met: clock-pin slew within 150 ps at typical, no SRAM output over 64 fF, every port that meets logic buffered | whole sign-off, `runs/18` |
+| static IR drop | 1.6% at the measured peak | passed at 213 mW | whole sign-off, `runs/18` |
+| antennas | none | none | whole sign-off, `runs/18` |
+| DRC, LVS | clean | clean: main deck and every density rule, LVS; the extra rule decks not run | whole sign-off, `runs/18` |
+| router | no violation | 0 violations, 0 antenna nets | CI on a clean clone, commit `eb2457d` (`runs/18`) |
+| decap | at least 4% of cell area | 6.01% | `make check-layout`, `runs/18` |
+| spare cells | 1% of instances, one group within 250 um | 1.02%, 123 groups, worst 211 um, inputs tied | `make check-layout`, `runs/18` |
 | die area | within 7 mm2, 1.3:1, fixed at RTL freeze | 6.997 mm2, 3,016 x 2,320 um (the limit; 62% would need 7.67 mm2) | `doc/floorplan.rst` |
-| utilization | 62% | 76.8% placed, 81.1% final | CI, commits `4be9826` and `107768c` |
+| utilization | 62% | 76.8% placed, 81.2% final | CI, commits `4be9826` and `eb2457d` |
 | keep-out, pin sides, macro orientation, routing layers | as specified | met | `make check-floorplan`, `make check-layout` |
-| scan | 8 chains within 1% | 2,325 flops each; shift simulation passed on the final netlist of `runs/16`, not rerun on that of `runs/17` | `make check-floorplan scan-sim`, `runs/16` |
-| memory BIST on the final netlist | passes | passes | sign-off `gatesim`, `runs/17` |
-| coverage | 90% of lines and branches | passed | sign-off `coverage`, `runs/17` |
-| mutants | 26 of 30, and 14 of 20 in control | passed | sign-off `mutants`, `runs/17` |
-| equivalence, final netlist and RTL | proved | sign-off `equiv` (final against synthesis) passes; the own proof of the final netlist against the RTL passes (CI, `107768c`); sign-off `rtl` finds 33 registers of the job-order compare rounds different, listed as a fault of that check | `runs/17`, CI |
+| scan | 8 chains within 1% | 2,325 flops each; shift simulation passed on the final netlist | `make check-floorplan`, `runs/16`; `make scan-sim` on the final layout, `runs/18` |
+| memory BIST on the final netlist | passes | passes | sign-off `gatesim`, `runs/18` |
+| coverage | 90% of lines and branches | passed | sign-off `coverage`, `runs/18` |
+| mutants | 26 of 30, and 14 of 20 in control | passed | sign-off `mutants`, `runs/18` |
+| equivalence, final netlist and RTL | proved | sign-off `equiv` (final against synthesis) passes; the own proof of the final netlist against the RTL passes (CI, `eb2457d`); sign-off `rtl` (version 1.6d) finds 33 registers of the job-order compare rounds different, listed as a fault of that check | `runs/18`, CI |
 
 ## What is closed and what is open
 
@@ -75,7 +76,7 @@ Closed:
 - The flow from synthesis through scan, clock trees, spare cells, routing,
   antenna repair, decap, the ECO round on extracted wires, metal fill, the
   merged GDS and its Activ fill, driven by `make` and run by CI on a clean clone
-  (commit `107768c` passed, beside a sign-off run), with gates against `signoff/pending`; hand-off views
+  (commit `eb2457d` passed, beside a sign-off run), with gates against `signoff/pending`; hand-off views
   (`make views`) and `make signoff`.
 - A closed route: no router fault, no antenna, LVS clean, DRC clean with every
   density rule met.
@@ -83,24 +84,29 @@ Closed:
   utilization, grid current density and SRAM pin timing, each seen to fail on a
   bad input; the own equivalence proof of the final netlist.
 - The whole sign-off in every mode at the slow, typical and fast corners, run
-  to its verdict (`runs/17-eco-ports-clocks.rst`).
+  to its verdict (`runs/18-useful-skew-reset-taps.rst`).
 - SRAM output loads, port buffers and port skew, mended by the ECO round
   (`runs/17`).
+- Recovery on the core reset and clock-pin slew, mended by the ECO round's
+  reset taps and stronger clock leaves (`runs/18`).
 
 Open (each with its figure in `signoff/pending`):
 
-- Setup at slow: -0.88 ns on the dot-product adder trees; recovery -0.09 ns on
-  the far ends of the core reset. Register copies took these paths off the
-  worst list after the clock tree, but their layout did not route (`runs/15`),
-  and setup repair on the routed database takes every step back (`runs/17`).
-- Clock slew 228 ps at typical on 18 clock pins, where the ECO round moved clock
-  inputs up the tree to mend port skew (`runs/17`).
+- Setup at slow: -0.133 ns on 24 endpoints (from -0.875 ns in `runs/17`). The
+  ECO round now clocks late registers later where the paths they start and
+  hold at their data pins leave room (useful skew). What remains is the read
+  paths of the line-buffer SRAMs, which the flow reads 0.17 ns better than
+  sign-off does, and dot-product registers whose hold bound stopped their
+  chains. A trial that gave SRAM read paths more margin and ran the skew step
+  again on the routed wires did not finish (`runs/18`). The own SRAM pin check
+  fails on the same path (-0.180 ns).
 - Sign-off `rtl`: 33 registers of the job-order compare rounds differ in next
   state. The check's front end keeps element 0 of a one-bit unpacked array in
   the top bit of its vector, and the pairing that follows is taken for a fault
   of the check; the equivalence checker's strict proof stands in. Packing the
-  two arrays gave a netlist whose layout did not route (`runs/17`).
-- Utilization is 76.8% against 62%.
+  two arrays gave a netlist whose layout did not route (`runs/17`). Version
+  1.6d of the check gives the same result (`runs/18`).
+- Utilization is 76.8% placed and 81.2% final, against 62%.
 - The extra rule decks were left out of the whole run, as a release run does
   above 10,000 cells.
 
