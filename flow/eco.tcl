@@ -454,14 +454,14 @@ proc delay_late_captures {} {
     set x [expr {double($sum_x) / [llength $members] / $::dbu}]
     set y [expr {double($sum_y) / [llength $members] / $::dbu}]
     set first [lindex $pins 0]
+    set first_clock [[$::block findInst [lindex $members 0 0]] findITerm CLK]
     set base [get_property $first arrival_max_rise]
     set added 0.0
     for {set stage 0} {$stage < $::skew_stages_max && $added + $::skew_stage_delay <= $delay} {incr stage} {
       set name clock_delay_${::skew_count}_$stage
       insert_buffer -load_pins $pins -buffer_cell $::skew_cell -location [list $x $y] \
         -buffer_name $name -net_name $name
-      set driver [[[[$::block findInst [get_full_name [get_cells -of_objects $first]]] findITerm CLK] getNet] getFirstOutput]
-      set_dont_touch [get_cells [[$driver getInst] getName]]
+      set_dont_touch [get_cells [[[[$first_clock getNet] getFirstOutput] getInst] getName]]
       set added [expr {[get_property $first arrival_max_rise] - $base}]
       incr stages
     }
@@ -515,11 +515,14 @@ proc tap_late_resets {} {
   set count 0
   dict for {tap pin_names} $taps {
     set pins {}
+    set reset_iterms {}
     set old_nets {}
     foreach pin_name $pin_names {
       lappend pins [get_pins $pin_name]
       regexp {^(.*)/RESET_B$} $pin_name -> inst_name
-      lappend old_nets [[[$::block findInst $inst_name] findITerm RESET_B] getNet]
+      set iterm [[$::block findInst $inst_name] findITerm RESET_B]
+      lappend reset_iterms $iterm
+      lappend old_nets [$iterm getNet]
     }
     # The new buffer stands beside the driver of the tap net, so that the tap
     # net takes only a short stub; its own net carries the long way.
@@ -529,8 +532,7 @@ proc tap_late_resets {} {
     set name reset_tap_$count
     insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list $x $y] \
       -buffer_name $name -net_name $name -load_pins_on_diff_nets
-    regexp {^(.*)/RESET_B$} [lindex $pin_names 0] -> inst_name
-    set buffer [[[[$::block findInst $inst_name] findITerm RESET_B] getNet] getFirstOutput]
+    set buffer [[[lindex $reset_iterms 0] getNet] getFirstOutput]
     set input [[$buffer getInst] findITerm A]
     set tap_net [$::block findNet $tap]
     foreach net [concat $old_nets [list [$input getNet] $tap_net]] {
@@ -553,31 +555,24 @@ proc tap_late_resets {} {
 set clock_slew_aim 0.2
 set stronger [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
   sg13g2_buf_8 sg13g2_buf_16]
-proc slow_clock_pins {} {
-  set count 0
+proc slow_clock_registers {} {
+  set registers {}
   foreach inst [$::block getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"
         && [get_property [get_pins [$inst getName]/CLK] slew_max_rise] > $::clock_slew_aim} {
-      incr count
+      lappend registers $inst
     }
   }
-  return $count
+  return $registers
 }
 
 proc sharpen_clock_edges {} {
   set resized 0
   for {set round 0} {$round < 3} {incr round} {
     set drivers [dict create]
-    foreach inst [$::block getInsts] {
-      set clock_pin [$inst findITerm CLK]
-      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-        continue
-      }
-      if {[get_property [get_pins [$inst getName]/CLK] slew_max_rise] <= $::clock_slew_aim} {
-        continue
-      }
-      set driver [[$clock_pin getNet] getFirstOutput]
+    foreach inst [slow_clock_registers] {
+      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
       if {$driver eq "NULL"} {
         continue
       }
@@ -680,7 +675,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $sram
   puts "eco: [llength $sram_outputs] SRAM outputs above 85% of their load limit after the route"
   # Clock edges are read on the routed wires too, since the first round
   # routed the clock nets whose inputs moved.
-  set slow_clock_pins [slow_clock_pins]
+  set slow_clock_pins [llength [slow_clock_registers]]
   puts "eco: $slow_clock_pins register clock pins slower than [expr {$clock_slew_aim * 1000}] ps after the route"
   if {[llength $sram_outputs] > 0 || $slow_clock_pins > 0} {
     set before [placement_snapshot]
@@ -693,7 +688,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $sram
   connect_supplies
   extract_routed $build_dir/5_eco.spef
   eco_slacks after
-  puts "eco: [slow_clock_pins] register clock pins slower than [expr {$clock_slew_aim * 1000}] ps at the end"
+  puts "eco: [llength [slow_clock_registers]] register clock pins slower than [expr {$clock_slew_aim * 1000}] ps at the end"
 } else {
   file copy -force $build_dir/reports/5_route.drc.rpt $build_dir/reports/5_eco.drc.rpt
 }
