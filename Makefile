@@ -15,6 +15,7 @@ PLACE_DEF = $(BUILD)/3_place.def
 CTS_DEF = $(BUILD)/4_cts.def
 ROUTE_DEF = $(BUILD)/5_route.def
 ECO_DEF = $(BUILD)/5_eco.def
+CLOSE_DEF = $(BUILD)/5_close.def
 FINAL_DEF = $(BUILD)/6_final.def
 GDS = $(BUILD)/$(DESIGN).gds
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
@@ -28,7 +29,7 @@ REPORT_MODES ?= func mbist
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci model-check ci-function ci-layout all synth floorplan place cts route eco final gds views signoff check-layout current-density macro-pin-timing check-floorplan place-timing cts-timing final-timing early clean
+.PHONY: ci model-check ci-function ci-layout all synth floorplan place cts route eco close final gds views signoff check-layout current-density macro-pin-timing check-floorplan place-timing cts-timing final-timing early clean
 
 all: gds
 
@@ -43,6 +44,8 @@ cts: $(CTS_DEF)
 route: $(ROUTE_DEF)
 
 eco: $(ECO_DEF)
+
+close: $(CLOSE_DEF)
 
 final: $(FINAL_DEF)
 
@@ -127,6 +130,7 @@ ci-layout: $(PLACE_DEF) place-timing
 	$(MAKE) early
 	$(MAKE) gds final-timing
 	$(PYTHON) scripts/ci_gate.py checks $(BUILD)/reports/5_eco.checks route
+	$(PYTHON) scripts/ci_gate.py checks $(BUILD)/reports/5_close.checks route
 	-$(MAKE) check-layout
 	$(PYTHON) scripts/ci_gate.py checks $(BUILD)/check_layout.log layout
 	$(PYTHON) scripts/ci_gate.py timing $(BUILD)/reports/6_final.timing

@@ -29,6 +29,8 @@ target                   writes                                  what it does
                                                                  diodes, decap, detailed route (time limit)
 ``eco``                  ``build/flow/5_eco.def``                timing ECO on the extracted routed database,
                                                                  when setup or hold misses
+``close``                ``build/flow/5_close.def``              closing ECO, timed as sign-off times: earlier
+                                                                 SRAM clocks, useful skew, hold repair
 ``final``                ``build/flow/6_final.def``              metal fill, final netlist, spare-cell list
 ``gds``                  ``build/flow/bifpn_neck.gds``           the final DEF merged with the kit's layouts,
                                                                  Activ fill
@@ -49,7 +51,21 @@ Every routed stage times the layout on its own extraction, which
 the timer sees no extracted wires before that. The ECO round runs when setup
 or hold misses on those wires by more than a margin (0.15 ns of setup and
 0.05 ns of hold, for the 12% of wire capacitance that sign-off adds at slow and
-takes off at fast). It takes the buffers off the failing paths, so that
+takes off at fast).
+
+The stages up to the ECO round time the standard cells with the kit's
+Liberty and read one typical extraction at both corners. Sign-off times with
+the flow platform's Liberty (a different revision, whose tables differ for 11
+cells), extracts with the technology LEF's via resistance (the platform's
+``setRC.tcl`` writes a tenth of it into the database) and scales wire
+capacitance by 1.12 at slow and 0.88 at fast. A script that sets
+``signoff_timing`` before it sources ``flow/setup.tcl`` times the same way:
+the closing ECO (``flow/close.tcl``), the reports of routed stages, the
+hand-off views and the SRAM pin check (``runs/19``). The closing ECO clocks
+an SRAM whose read paths miss from the net above its clock leaf, where the
+setup slack at its inputs leaves room, gives the registers that still miss a
+later clock where the paths they start and hold at their data pins leave room,
+repairs hold and routes again only the nets of new and moved cells. It takes the buffers off the failing paths, so that
 ``repair_design`` buffers those nets afresh as trees, repairs setup and hold,
 legalizes, and routes again the nets of every cell that is new, resized or
 moved. It also runs when an SRAM output carries more than 85% of the macro's

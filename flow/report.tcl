@@ -1,9 +1,11 @@
 # Timing and congestion of one stage's database in one sign-off mode
 
 set ::SIGNOFF_MODE $::env(REPORT_MODE)
-source flow/setup.tcl
 set stage_def $::env(STAGE_DEF)
 set stage [file rootname [file tail $stage_def]]
+# Routed stages are timed as sign-off times them (flow/setup.tcl)
+set signoff_timing [expr {[string index $stage 0] >= 5}]
+source flow/setup.tcl
 set report_base $build_dir/reports/$stage.$SIGNOFF_MODE
 
 # Stages from the clock tree on (4_cts, 5_route) have propagated clocks

@@ -47,9 +47,26 @@ set corner_libraries {
 }
 set corners [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : {slow fast}}]
 define_corners {*}$corners
+# Sign-off timing. Sign-off times the standard cells with the flow platform's
+# Liberty; the kit's own copy, which the stages up to the first ECO round
+# read, is a later revision whose tables differ for 11 cells, scan flip-flops
+# among them. It also extracts with the technology LEF's via resistance and
+# scales wire capacitance by corner (extract_routed). A script that sets
+# signoff_timing to 1 before it sources this file times as sign-off does: the
+# closing ECO stage, the reports of routed stages, the hand-off views and the
+# SRAM pin check (runs/19). Placement, the clock tree, the route and the first
+# ECO round keep the kit's views and the typical extraction, on which they
+# closed: a route stage on the platform's views ended its repair at global
+# route at -1.72 ns over 686 endpoints, against -1.17 ns over 75 with the
+# kit's, and a first ECO round timed as sign-off did not route clean in 30
+# minutes (runs/19). The SRAMs are timed by the kit's views in both: the
+# platform's copies have the same tables, but give the output load limit in
+# farads where the library's unit is the picofarad.
+set signoff_timing [expr {[info exists ::signoff_timing] && $::signoff_timing}]
+set cell_view_dir [expr {$signoff_timing ? "$platform_dir/lib" : "$cell_dir/lib"}]
 foreach corner $corners {
   lassign [dict get $corner_libraries $corner] cell_library sram_suffix
-  read_liberty -corner $corner $cell_dir/lib/$cell_library.lib
+  read_liberty -corner $corner $cell_view_dir/$cell_library.lib
   foreach master $sram_masters {
     read_liberty -corner $corner $sram_dir/lib/${master}_$sram_suffix.lib
   }
@@ -99,22 +116,99 @@ proc lead_macro_clocks {} {
   return [llength $pins]
 }
 
+# Layer figures in the database: the technology LEF's, and those of the
+# platform's wire estimates (setRC.tcl), which overwrite them (a via then has
+# 2 ohm a cut in place of the LEF's 20). The estimates of placement, repair and
+# global routing use the second. The extraction reads the database as well;
+# under sign-off timing extract_routed puts the LEF's figures back for the time
+# of the extraction, as sign-off extracts with them.
+proc layer_figures {} {
+  set figures {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    lappend figures $layer [list [$layer getResistance] [$layer getCapacitance] [$layer getEdgeCapacitance]]
+  }
+  return $figures
+}
+
+proc set_layer_figures {figures} {
+  foreach {layer values} $figures {
+    lassign $values resistance capacitance edge_capacitance
+    $layer setResistance $resistance
+    $layer setCapacitance $capacitance
+    $layer setEdgeCapacitance $edge_capacitance
+  }
+}
+
 # Reads the database of an earlier stage and its constraints
 proc load_stage {def_file} {
   read_def $def_file
   read_sdc flow/bifpn_neck.sdc
+  set ::technology_layer_figures [layer_figures]
   source $::platform_dir/setRC.tcl
+  set ::estimate_layer_figures [layer_figures]
   set_dont_use $::dont_use_cells
   connect_supplies
 }
 
 # Routed stages
 # The timer sees extracted wires only once they are read back from SPEF, so every
-# routed stage writes its extraction and reads it again.
+# routed stage writes its extraction and reads it again. The extraction rules
+# give typical wires. Sign-off times the slow corner with maximum RC and the
+# fast corner with minimum RC, and its parasitics scale every capacitance by
+# 1.12 and 0.88 (the capacitance unit of its slow and fast SPEF, runs/19).
+# Under sign-off timing each corner reads a copy of the extraction with that
+# unit, SPEF_FILE.CORNER.spef beside the typical file; otherwise every corner
+# reads the typical file. The flow's extractor itself gives a net 2% (long
+# nets) to 18% (the shortest) more capacitance than sign-off's at the same
+# corner (runs/19), which leaves the flow's setup slack on the safe side.
+set rc_capacitance_scale {slow 1.12 fast 0.88}
+proc scaled_spef {spef_file scale corner_file} {
+  set in [open $spef_file]
+  set out [open $corner_file w]
+  set found 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)$} $line -> value unit]} {
+      puts $out [format "*C_UNIT %g %s" [expr {$value * $scale}] $unit]
+      set found 1
+      break
+    }
+    puts $out $line
+  }
+  if {!$found} {
+    close $in
+    close $out
+    error "extract_routed: no *C_UNIT line in the header of $spef_file"
+  }
+  fcopy $in $out
+  close $in
+  close $out
+}
+
 proc extract_routed {spef_file} {
+  if {!$::signoff_timing} {
+    extract_parasitics -ext_model_file $::rc_rules -allow_connection_faults
+    write_spef $spef_file
+    read_spef $spef_file
+    return
+  }
+  set_layer_figures $::technology_layer_figures
   extract_parasitics -ext_model_file $::rc_rules -allow_connection_faults
+  set_layer_figures $::estimate_layer_figures
   write_spef $spef_file
-  read_spef $spef_file
+  foreach corner $::corners {
+    set corner_file [file rootname $spef_file].$corner.spef
+    scaled_spef $spef_file [dict get $::rc_capacitance_scale $corner] $corner_file
+    read_spef -corner $corner $corner_file
+  }
+}
+
+# A routed stage with its tree, layers and extraction, for the ECO stages
+proc load_routed_stage {def_file spef_file} {
+  set ::clock_tree_built 1
+  load_stage $def_file
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
+  extract_routed $spef_file
 }
 
 proc route_time_options {} {

@@ -14,6 +14,8 @@ if {![file readable $::env(SPEF)]} {
 }
 set ::env(VIEW_CORNER) $::env(CORNER)
 set ::clock_tree_built 1
+# Timed as sign-off times (flow/setup.tcl)
+set ::signoff_timing 1
 source scripts/check_common.tcl
 read_sdc flow/bifpn_neck.sdc
 set_propagated_clock [all_clocks]

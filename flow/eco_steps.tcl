@@ -1,0 +1,653 @@
+# Steps of the ECO rounds of bifpn_neck on a routed database (flow/eco.tcl,
+# flow/close.tcl). Sourced once the stage is loaded and extracted.
+
+proc eco_slacks {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco: %s setup %.3f ns, hold %.3f ns" $label $setup $hold]
+  list $setup $hold
+}
+
+# SRAM outputs near their load limit. repair_design leaves the nets of macro
+# pins alone (runs/14), so these get a buffer beside the pin in the round. The
+# flow's extraction reads about 12% under the sign-off's, hence the margin.
+set sram_output_limit 0.064
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc loaded_sram_outputs {} {
+  set outputs {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set net [get_nets -of_objects $pin]
+      set load [get_property $net capacitance]
+      if {$load <= 0.85 * $::sram_output_limit} {
+        continue
+      }
+      if {[string match sram_output_* [get_full_name $net]]} {
+        puts [format "eco: %s/%s already buffered, %.1f fF" [$inst getName] [[$iterm getMTerm] getName] [expr {$load * 1000}]]
+        foreach other [[$iterm getNet] getITerms] {
+          lassign [$other getAvgXY] found x y
+          puts "eco:   [[$other getInst] getName]/[[$other getMTerm] getName] at $x $y"
+        }
+        continue
+      }
+      lappend outputs $iterm
+    }
+  }
+  return $outputs
+}
+
+# Each buffer takes the row site nearest its pin and is held there while
+# legalization moves other cells aside; left to legalization alone, the full
+# channels under the SRAM rows put buffers up to 160 um from their pins. Its
+# input net is kept from later repairs, since a repair buffer between pin and
+# buffer brings the load back (runs/16).
+set sram_buffer_count 0
+
+# Sites of the cells that legalization cannot move (spare cells, for one)
+proc fixed_sites {} {
+  set site_width [[[lindex [$::block getRows] 0] getSite] getWidth]
+  set sites [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] || [lsearch {FIRM LOCKED FIXED} [$inst getPlacementStatus]] < 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+      dict set sites "[$box yMin] [expr {$x / $site_width}]" 1
+    }
+  }
+  return $sites
+}
+set taken_sites [fixed_sites]
+
+proc site_near {x y width} {
+  set best {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+      continue
+    }
+    set distance [expr {$y < [$box yMin] ? [$box yMin] - $y : ($y > [$box yMax] ? $y - [$box yMax] : 0)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row]
+    }
+  }
+  set row [lindex $best 1]
+  set box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  set column [expr {int(round(double($x - [$box xMin]) / $site_width))}]
+  set span [expr {int(ceil(double($width) / $site_width))}]
+  set first_site [expr {[$box xMin] / $site_width}]
+  set step 0
+  while 1 {
+    set start [expr {$column + (($step % 2) ? -($step + 1) / 2 : $step / 2) * $span}]
+    set free 1
+    for {set site $start} {$site < $start + $span} {incr site} {
+      if {[dict exists $::taken_sites "[$box yMin] [expr {$first_site + $site}]"]} {
+        set free 0
+      }
+    }
+    if {$free} {
+      break
+    }
+    incr step
+  }
+  for {set site $start} {$site < $start + $span} {incr site} {
+    dict set ::taken_sites "[$box yMin] [expr {$first_site + $site}]" 1
+  }
+  return [list [expr {[$box xMin] + $start * $site_width}] [$box yMin] [$row getOrient]]
+}
+
+proc buffer_sram_outputs {iterms} {
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set name sram_output_buffer_$::sram_buffer_count
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+      -buffer_name $name -net_name sram_output_$::sram_buffer_count
+    set_dont_touch [get_nets -of_objects [get_pins $name/A]]
+    lassign [site_near $x $y [$master getWidth]] site_x site_y orient
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getInst] ne [$iterm getInst]} {
+        set inst [$other getInst]
+      }
+    }
+    $inst setOrient $orient
+    $inst setLocation $site_x $site_y
+    $inst setPlacementStatus FIRM
+    incr ::sram_buffer_count
+  }
+}
+
+# Buffers held in place for legalization are free again after it
+proc release_sram_buffers {} {
+  foreach inst [$::block getInsts] {
+    if {[string match *sram_output_buffer_* [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Ports that meet logic. Each such port gets a buffer of its own beside its pin,
+# between the port and the rest of its net. Buffers, inverters, delay cells,
+# macros, diodes and the data pins of registers on a port's net are not logic,
+# while the scan pins of a scan flop, which enter its mux, are.
+proc is_logic {master} {
+  if {[$master isBlock]} {
+    return 0
+  }
+  return [expr {![regexp {^sg13g2_(buf|clkbuf|inv|dlygate|s?df|dll|dlh|antenna)} [$master getName]]}]
+}
+
+proc ports_meeting_logic {} {
+  set ports {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[is_logic [[$iterm getInst] getMaster]] || [lsearch {SCD SCE} [[$iterm getMTerm] getName]] >= 0} {
+        lappend ports $bterm
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+# The port keeps its net, whose name is the port's, so that a written netlist
+# has one signal of that name. The rest of the net moves to a new one.
+proc buffer_ports_meeting_logic {bterms} {
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set count 0
+  foreach bterm $bterms {
+    set net [$bterm getNet]
+    set inst [odb::dbInst_create $::block $master port_buffer_$count]
+    set inner_net [odb::dbNet_create $::block port_net_$count]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $inner_net
+    } else {
+      [$inst findITerm A] connect $inner_net
+      [$inst findITerm X] connect $net
+    }
+    set box [$bterm getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    set_dont_touch [get_cells port_buffer_$count]
+    incr count
+  }
+  return $count
+}
+
+# Cells by name with their place and master, to find what a repair changed
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [$::block getInsts] {
+    dict set snapshot [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $snapshot
+}
+
+# Nets of the cells that are new, resized or moved lose their wires, so that
+# the incremental route wires them again.
+proc reroute_changed {before} {
+  set changed 0
+  set rerouted 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
+  }
+  puts "eco: $changed cells new, resized or moved, $rerouted nets routed again"
+}
+
+# Legalization and the incremental route that close a round; the router's
+# faults go to drc_report
+set drc_report $build_dir/reports/5_eco.drc.rpt
+proc legalize_and_route {before} {
+  detailed_placement
+  check_placement
+  release_sram_buffers
+  reroute_changed $before
+  global_route -end_incremental
+  detailed_route -output_drc $::drc_report -verbose 1 {*}[route_time_options]
+}
+
+# Port registers whose clock comes late. The port budgets are set against
+# the mean clock arrival of the port registers, and sign-off holds each of
+# them within 0.5 ns of it, so those more than port_skew_aim after the mean
+# are clocked from higher up the tree.
+set port_skew_aim 0.3
+proc clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+# Registers that a stream port reaches through buffers and inverters alone
+proc registers_behind {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    set wanted [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+    if {!$wanted} {
+      continue
+    }
+    if {[regexp {^sg13g2_s?df} $master_name]} {
+      lappend found $inst
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master_name]} {
+      if {$direction eq "OUTPUT"} {
+        set pin_name A
+      } elseif {[string match sg13g2_inv* $master_name]} {
+        set pin_name Y
+      } else {
+        set pin_name X
+      }
+      lappend found {*}[registers_behind [[$inst findITerm $pin_name] getNet] $direction]
+    }
+  }
+  return $found
+}
+
+proc port_registers {} {
+  set registers [dict create]
+  foreach bterm [$::block getBTerms] {
+    if {![regexp {^(fin_t|wgt_t|fout_t)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach inst [registers_behind [$bterm getNet] [$bterm getIoType]] {
+      dict set registers [$inst getName] $inst
+    }
+  }
+  return [dict values $registers]
+}
+
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# The net above a clock net, if a buffer drives it
+proc net_above {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|clkbuf)} [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+# Moves a clock input to another net, whose wires are routed again
+proc move_clock_input {iterm net} {
+  foreach wired [list [$iterm getNet] $net] {
+    if {[$wired getWire] ne "NULL"} {
+      odb::dbWire_destroy [$wired getWire]
+    }
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# A late register takes its clock from the net above its own, or else its
+# leaf buffer does, where the fanout limit of 8 allows.
+proc bring_port_clocks_forward {} {
+  set registers [port_registers]
+  set total 0.0
+  foreach inst $registers {
+    set total [expr {$total + [clock_arrival $inst]}]
+  }
+  set mean [expr {$total / [llength $registers]}]
+  set moved 0
+  foreach inst $registers {
+    set clock_pin [$inst findITerm CLK]
+    for {set step 0} {$step < 6 && [clock_arrival $inst] - $mean > $::port_skew_aim} {incr step} {
+      set net [$clock_pin getNet]
+      set upper_net [net_above $net]
+      if {$upper_net eq "NULL"} {
+        break
+      }
+      if {[load_count $upper_net] < 8} {
+        move_clock_input $clock_pin $upper_net
+        incr moved
+        continue
+      }
+      set top_net [net_above $upper_net]
+      if {$top_net eq "NULL" || [load_count $top_net] >= 8} {
+        break
+      }
+      move_clock_input [[[$net getFirstOutput] getInst] findITerm A] $top_net
+      incr moved
+    }
+    if {[clock_arrival $inst] - $mean > $::port_skew_aim} {
+      puts [format "eco: %s still %.3f ns after the mean" [$inst getName] [expr {[clock_arrival $inst] - $mean}]]
+    }
+  }
+  puts [format "eco: %d port registers, mean clock arrival %.3f ns, %d clock inputs moved up the tree" \
+    [llength $registers] $mean $moved]
+}
+
+# Useful skew. A register that misses setup at its data pin, while the paths
+# that it starts have slack, takes its clock later through a short chain of
+# buffers behind its leaf net: the chain delays its capture edge by what the
+# miss needs, and never by more than the slack of the paths that it starts
+# leaves over the setup margin, nor by more than its hold slack at the data pin
+# less skew_hold_reserve. Port registers keep their clocks, since the
+# port budgets count from their mean arrival. The registers of one leaf net
+# that miss share one chain. Hold into these registers is repaired after.
+set skew_cell sg13g2_buf_2
+set skew_stages_max 16
+set skew_hold_reserve 0.2
+set skew_stage_delay 0.11
+set skew_count 0
+set skew_prefix clock_delay
+proc setup_slack_from {pin} {
+  set paths [find_timing_paths -path_delay max -from $pin -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc delay_late_captures {} {
+  set keep [dict create]
+  foreach inst [port_registers] {
+    dict set keep [$inst getName] 1
+  }
+  set groups [dict create]
+  set skipped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                  -slack_max $::setup_margin] {
+    set pin_name [get_full_name [get_property $path endpoint]]
+    if {![regexp {^(.*)/D$} $pin_name -> inst_name]} {
+      continue
+    }
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL" || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[dict exists $keep $inst_name]} {
+      incr skipped
+      continue
+    }
+    set slack [get_property $path slack]
+    set clock_pin [get_pins $inst_name/CLK]
+    set ahead [setup_slack_from $clock_pin]
+    if {$ahead eq ""} {
+      incr skipped
+      continue
+    }
+    set need [expr {$::setup_margin - $slack}]
+    set spare [expr {$ahead - $::setup_margin}]
+    # A later capture edge takes as much from hold at the data pin, at the
+    # slow corner in full, so hold there bounds the delay too.
+    set hold_paths [find_timing_paths -path_delay min -to [get_pins $pin_name] -group_path_count 1]
+    if {[llength $hold_paths] > 0} {
+      set spare [expr {min($spare, [get_property [lindex $hold_paths 0] slack] - $::skew_hold_reserve)}]
+    }
+    if {$spare < 0.05} {
+      incr skipped
+      continue
+    }
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend groups $leaf [list $inst_name $need $spare]
+  }
+  set chains 0
+  set stages 0
+  dict for {leaf members} $groups {
+    set need 0.0
+    set spare 1e9
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member inst_name member_need member_spare
+      set need [expr {max($need, $member_need)}]
+      set spare [expr {min($spare, $member_spare)}]
+      lappend pins [get_pins $inst_name/CLK]
+      set box [[$::block findInst $inst_name] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set delay [expr {min($need + 0.05, $spare)}]
+    set x [expr {double($sum_x) / [llength $members] / $::dbu}]
+    set y [expr {double($sum_y) / [llength $members] / $::dbu}]
+    set first [lindex $pins 0]
+    set first_clock [[$::block findInst [lindex $members 0 0]] findITerm CLK]
+    set base [get_property $first arrival_max_rise]
+    set added 0.0
+    for {set stage 0} {$stage < $::skew_stages_max && $added + $::skew_stage_delay <= $delay} {incr stage} {
+      set name ${::skew_prefix}_${::skew_count}_$stage
+      insert_buffer -load_pins $pins -buffer_cell $::skew_cell -location [list $x $y] \
+        -buffer_name $name -net_name $name
+      set_dont_touch [get_cells [[[[$first_clock getNet] getFirstOutput] getInst] getName]]
+      set added [expr {[get_property $first arrival_max_rise] - $base}]
+      incr stages
+    }
+    if {$stage == 0} {
+      continue
+    }
+    puts [format "eco: %d registers of %s miss by up to %.3f ns: clock later by %.3f ns in %d stages (bound %.3f ns)" \
+      [llength $members] $leaf $need $added $stage $spare]
+    incr ::skew_count
+    incr chains
+  }
+  puts "eco: $chains clock chains of $stages buffers for useful skew, $skipped late registers left as they are"
+}
+
+# SRAM clocks. The registers behind an SRAM output that misses setup start
+# paths with little slack (runs/19), so a later capture clock does not serve
+# them; the SRAM takes its clock earlier instead, from the net above its leaf,
+# which saves the leaf buffer and its wire. Its own input pins lose as much
+# setup slack and gain as much hold slack, so an SRAM moves only where the
+# setup slack at its inputs exceeds that gain by the setup margin and the
+# fanout limit of 8 leaves room on the net above. Every clock pin of the SRAM
+# on that leaf moves with it.
+proc advance_sram_clocks {} {
+  set moved 0
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set clock_pin [$inst findITerm A_CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set read [setup_slack_from [get_pins $name/A_CLK]]
+    if {$read eq "" || $read >= $::setup_margin} {
+      continue
+    }
+    set leaf [$clock_pin getNet]
+    set above [net_above $leaf]
+    if {$above eq "NULL"} {
+      puts "eco: $name reads at $read ns, and its clock leaf has no buffer above"
+      continue
+    }
+    set gain [expr {[get_property [get_pins $name/A_CLK] arrival_max_rise]
+      - [get_property [get_pins [[[$leaf getFirstOutput] getInst] getName]/A] arrival_max_rise]}]
+    set input_pins [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set input_paths [find_timing_paths -path_delay max -to $input_pins -group_path_count 1]
+    set inputs [expr {[llength $input_paths] ? [get_property [lindex $input_paths 0] slack] : 1e9}]
+    set pins {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm getInst] eq $inst && [$iterm isInputSignal]} {
+        lappend pins $iterm
+      }
+    }
+    if {$inputs - $gain < $::setup_margin || [load_count $above] + [llength $pins] > 8} {
+      puts [format "eco: %s reads at %.3f ns; its clock stays (inputs %.3f ns, gain %.3f ns, %d loads above)" \
+        $name $read $inputs $gain [load_count $above]]
+      continue
+    }
+    foreach iterm $pins {
+      move_clock_input $iterm $above
+    }
+    puts [format "eco: %s reads at %.3f ns: %d clock pins moved from %s to %s, about %.3f ns earlier (inputs %.3f ns)" \
+      $name $read [llength $pins] [$leaf getName] [$above getName] $gain $inputs]
+    incr moved
+  }
+  puts "eco: $moved SRAMs clocked earlier"
+}
+
+# Recovery. The core reset reaches its registers through long strings of
+# buffers that earlier repairs laid along the fanout, and the far ends miss
+# recovery at the sign-off's extraction (runs/17). Reset pins within the setup
+# margin of a miss take a buffer of their own, fed from the first buffer of
+# their string that has room for one more load; repair_design then buffers the
+# new net for slew.
+proc tap_late_resets {} {
+  set taps [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                  -slack_max $::setup_margin] {
+    set end_name [get_full_name [get_property $path endpoint]]
+    if {![regexp {/RESET_B$} $end_name]} {
+      continue
+    }
+    set tap ""
+    foreach point [lrange [get_property $path points] 1 end] {
+      set pin_name [get_full_name [get_property $point pin]]
+      if {![regexp {^(.*)/X$} $pin_name -> driver_name]} {
+        continue
+      }
+      set driver [$::block findInst $driver_name]
+      if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set net [[$driver findITerm X] getNet]
+      if {[load_count $net] < 7} {
+        set tap [$net getName]
+        break
+      }
+    }
+    if {$tap eq ""} {
+      puts "eco: no tap for $end_name"
+      continue
+    }
+    dict lappend taps $tap $end_name
+  }
+  set count 0
+  dict for {tap pin_names} $taps {
+    set pins {}
+    set reset_iterms {}
+    set old_nets {}
+    foreach pin_name $pin_names {
+      lappend pins [get_pins $pin_name]
+      regexp {^(.*)/RESET_B$} $pin_name -> inst_name
+      set iterm [[$::block findInst $inst_name] findITerm RESET_B]
+      lappend reset_iterms $iterm
+      lappend old_nets [$iterm getNet]
+    }
+    # The new buffer stands beside the driver of the tap net, so that the tap
+    # net takes only a short stub; its own net carries the long way.
+    lassign [[[$::block findNet $tap] getFirstOutput] getAvgXY] found x y
+    set x [expr {double($x) / $::dbu}]
+    set y [expr {double($y) / $::dbu}]
+    set name reset_tap_$count
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+      -buffer_name $name -net_name $name -load_pins_on_diff_nets
+    set buffer [[[lindex $reset_iterms 0] getNet] getFirstOutput]
+    set input [[$buffer getInst] findITerm A]
+    set tap_net [$::block findNet $tap]
+    foreach net [concat $old_nets [list [$input getNet] $tap_net]] {
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    $input disconnect
+    $input connect $tap_net
+    puts "eco: [llength $pins] reset pins fed from $tap by [[$buffer getInst] getName]"
+    incr count
+  }
+  puts "eco: $count reset taps"
+}
+
+# Clock edges. Sign-off holds clock pins to 150 ps at the typical corner; the
+# flow times the slow one, where edges are about half as slow again. A leaf
+# whose register pins are slower than clock_slew_aim there gets a stronger
+# driver, and so does the buffer ahead of it if its own input is slow.
+set clock_slew_aim 0.2
+set stronger [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
+  sg13g2_buf_8 sg13g2_buf_16]
+proc slow_clock_registers {} {
+  set registers {}
+  foreach inst [$::block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"
+        && [get_property [get_pins [$inst getName]/CLK] slew_max_rise] > $::clock_slew_aim} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+proc sharpen_clock_edges {} {
+  set resized 0
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers [dict create]
+    foreach inst [slow_clock_registers] {
+      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set driver_inst [$driver getInst]
+      dict set drivers [$driver_inst getName] $driver_inst
+      set input [$driver_inst findITerm A]
+      if {$input ne "NULL" && [get_property [get_pins [$driver_inst getName]/A] slew_max_rise] > $::clock_slew_aim} {
+        set upper [[$input getNet] getFirstOutput]
+        if {$upper ne "NULL"} {
+          dict set drivers [[$upper getInst] getName] [$upper getInst]
+        }
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    foreach {name inst} $drivers {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $::stronger $master]} {
+        continue
+      }
+      # The buffers of the useful-skew chains are kept from repairs, not from this
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell [get_cells $name] [dict get $::stronger $master]
+      $inst setDoNotTouch $kept
+      incr resized
+    }
+  }
+  puts "eco: $resized clock buffers made stronger for clock-pin slew"
+}
+
