@@ -27,11 +27,14 @@ $(ROUTE_DEF): $(CTS_DEF) $(FLOW_SETUP) flow/route.tcl flow/spares.tcl
 	ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
 	  $(PNR_RUN) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
 
-$(ECO_DEF): $(ROUTE_DEF) $(FLOW_SETUP) flow/eco.tcl
+$(ECO_DEF): $(ROUTE_DEF) $(FLOW_SETUP) flow/eco.tcl flow/eco_steps.tcl
 	ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) $(PNR_RUN) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -30 $(BUILD)/eco.log; exit 1; }
 
-$(FINAL_DEF): $(ECO_DEF) $(FLOW_SETUP) flow/finish.tcl flow/fill.json
-	STAGE_DEF=$(ECO_DEF) $(PNR_RUN) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || { tail -30 $(BUILD)/finish.log; exit 1; }
+$(CLOSE_DEF): $(ECO_DEF) $(FLOW_SETUP) flow/close.tcl flow/eco_steps.tcl
+	ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) $(PNR_RUN) flow/close.tcl > $(BUILD)/close.log 2>&1 || { tail -30 $(BUILD)/close.log; exit 1; }
+
+$(FINAL_DEF): $(CLOSE_DEF) $(FLOW_SETUP) flow/finish.tcl flow/fill.json
+	STAGE_DEF=$(CLOSE_DEF) $(PNR_RUN) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || { tail -30 $(BUILD)/finish.log; exit 1; }
 
 # Timing of one stage in each sign-off mode
 $(BUILD)/reports/%.timing: $(BUILD)/%.def $(FLOW_SETUP) flow/report.tcl
