@@ -33,15 +33,16 @@ The three steps
 ---------------
 
 Useful skew (``delay_late_captures``)
-  A register that misses by less than the setup margin (0.15 ns, or 0.40 ns
-  where the path starts at an SRAM output) gets a chain of ``sg13g2_buf_2``
-  behind its leaf net. The registers of one leaf that miss share one chain.
-  Each stage adds about 0.1 ns at slow, and the stages stop at what the miss
-  needs plus 0.05 ns. The delay never exceeds the slack of the paths that the
-  register starts less the margin, nor its hold slack at the data pin less
-  0.1 ns. Port registers keep their clocks. Hold on the scan inputs of these
-  registers is repaired afterwards. The step runs in the first round and again
-  in the second, on the routed wires.
+  A register whose setup slack is under the setup margin (0.15 ns) gets a
+  chain of ``sg13g2_buf_2`` behind its leaf net. The registers of one leaf
+  that miss share one chain. Each stage adds about 0.1 ns at slow, and the
+  stages stop at what the miss needs plus 0.05 ns. The delay never exceeds the
+  slack of the paths that the register starts less the margin, nor its hold
+  slack at the data pin less 0.2 ns. Port registers keep their clocks. Hold on
+  the scan inputs of these registers is repaired afterwards. In commit
+  ``eb2457d`` the step runs in the first round only, before its route. (This
+  paragraph first described the settings of the unfinished trial 18g below;
+  it was corrected in run 19.)
 
 Reset taps (``tap_late_resets``)
   A reset pin within the setup margin of a recovery miss gets a
@@ -53,7 +54,7 @@ Clock edges (``sharpen_clock_edges``)
   After the first route, a leaf buffer whose register pins are slower than
   200 ps at slow (the flow's corner; sign-off's limit is 150 ps at typical) is
   made one size stronger, and so is the buffer ahead of it if its input is
-  slow too. The skew chains keep their cells.
+  slow too. Chain buffers that drive a slow leaf are made stronger as well.
 
 Trials
 ------
