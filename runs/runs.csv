@@ -50,3 +50,8 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_gcells,drc,cell_
 18e,eb2457d,route and ECO (final),-0.263,-1.2,0.060,,0,2.469,,18-useful-skew-reset-taps.rst
 18e,eb2457d,sign-off --only slack electrical clocks,-0.133,-1.90,0.028,,,,,18-useful-skew-reset-taps.rst
 18e,eb2457d,whole sign-off,-0.133,-1.90,0.028,,0,2.469,,18-useful-skew-reset-taps.rst
+19a,working tree,route stage on the platform's cell views (global-route repair; stopped),-1.722,-187.6,,,,,,19-signoff-timing-closing-eco.rst
+19b,working tree,ECO round timed as sign-off (first route at its time limit; stopped),-0.975,,0.032,,43,,,19-signoff-timing-closing-eco.rst
+19c,working tree,closing ECO with skew chains only: sign-off --only slack electrical,-0.189,-2.66,0.046,,0,,,19-signoff-timing-closing-eco.rst
+19d,e7f9cec,closing ECO with earlier SRAM clocks (final; flow timed as sign-off),-0.189,-2.8,0.059,,0,2.470,,19-signoff-timing-closing-eco.rst
+19d,e7f9cec,sign-off --only slack electrical,-0.107,-0.234,0.059,,,,,19-signoff-timing-closing-eco.rst
