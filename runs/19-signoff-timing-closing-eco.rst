@@ -219,5 +219,9 @@ Weaknesses seen and left
 - The SRAM clock step moves one level up the macro tree at most.
 - The closing ECO runs no clock-edge step after its skew chains; five
   register clock pins miss the slew limit (above).
-- The refactored ECO round (``flow/eco_steps.tcl``) was not run on its own in
-  this run; the clean-clone CI run rebuilds it from the committed files.
+- The refactored ECO round (``flow/eco_steps.tcl``) and the closing ECO
+  after the ``load_routed_stage`` refactor were not run on their own; a
+  clean-clone CI run of ``a57a5a5`` (8 threads) rebuilt ``5_route.def``,
+  ``5_eco.def`` and ``5_close.def`` byte for byte against the layout checked
+  here (whose closing ECO ran at 6 threads). That CI run was stopped before
+  its end, so its gates, fill, GDS and equivalence were not seen.

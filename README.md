@@ -90,7 +90,9 @@ Closed:
   antenna repair, decap, the ECO round on extracted wires, the closing ECO
   timed as sign-off times, metal fill, the
   merged GDS and its Activ fill, driven by `make` and run by CI on a clean clone
-  (commit `eb2457d` passed, beside a sign-off run), with gates against `signoff/pending`; hand-off views
+  (commit `eb2457d` passed, beside a sign-off run; a clean-clone run of
+  `a57a5a5` rebuilt `5_route.def`, `5_eco.def` and `5_close.def` of `runs/19`
+  byte for byte, and was stopped before its end), with gates against `signoff/pending`; hand-off views
   (`make views`) and `make signoff`.
 - A closed route: no router fault and no antenna after the ECO round and the
   closing ECO (run 19); LVS clean and DRC clean with every density rule met
