@@ -6,10 +6,12 @@
 # found the registers behind the line-buffer SRAM outputs late (runs/18). This
 # stage reads the routed database of the round as sign-off does
 # (flow/setup.tcl), clocks the SRAMs whose read paths miss earlier where their
-# inputs leave room, gives the registers that still miss setup by less than
-# the margin a later clock where the paths they start and hold at their data
-# pins leave room (the skew step of the round), repairs hold, and routes again
-# only the nets of new and moved cells.
+# inputs leave room, clocks the leaves of registers that still miss setup by
+# less than the margin later where every register of the leaf leaves room
+# (runs/20), gives the clock buffers that drive slow clock edges a stronger
+# cell, and the buffers of input-port paths that miss the x8 cell. It repairs
+# hold, legalizes the new and changed cells with the others held in place,
+# and routes again only the nets of new and moved cells.
 
 set signoff_timing 1
 source flow/setup.tcl
@@ -25,24 +27,49 @@ lassign [eco_slacks before] setup_slack hold_slack
 set setup_margin 0.05
 set hold_margin 0.05
 
+# A round: the edits, hold repair, legalization and the incremental route of
+# the nets of new and moved cells, then the extraction that a further round
+# and the end read. One round is run (CLOSE_ROUNDS gives more): a second round
+# in a trial took setup from -0.159 to -0.267 ns, since its legalization,
+# with no cell held, moved a register 367 um and its scan net was routed
+# anew 2.3 times as long (runs/20).
+proc close_round {round} {
+  set before [placement_snapshot]
+  global_route -start_incremental
+  if {$round == 1} {
+    advance_sram_clocks
+    eco_slacks "after the SRAM clocks"
+  }
+  delay_late_leaves
+  eco_slacks "after the clock chains"
+  sharpen_clock_edges
+  strengthen_input_paths
+  eco_slacks "after the clock edges and input paths"
+  repair_timing -hold -hold_margin $::hold_margin
+  legalize_and_route $before 1
+  extract_routed $::build_dir/5_close.spef
+  eco_slacks "after round $round"
+}
+
+set close_rounds [expr {[info exists ::env(CLOSE_ROUNDS)] ? $::env(CLOSE_ROUNDS) : 1}]
 if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
   foreach inst [$block getInsts] {
     if {[string match FILL_* [$inst getName]]} {
       odb::dbInst_destroy $inst
     }
   }
-  set before [placement_snapshot]
-  global_route -start_incremental
-  advance_sram_clocks
-  eco_slacks "after the SRAM clocks"
-  delay_late_captures
-  eco_slacks "after the clock chains"
-  repair_timing -hold -hold_margin $hold_margin
-  legalize_and_route $before
+  for {set round 1} {$round <= $close_rounds} {incr round} {
+    close_round $round
+    lassign [eco_slacks "round $round done:"] setup_slack hold_slack
+    if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
+      break
+    }
+  }
   filler_placement -prefix FILL_ $fill_cells
   connect_supplies
   extract_routed $build_dir/5_close.spef
   eco_slacks after
+  puts "eco: [llength [slow_clock_registers]] register clock pins slower than [expr {$clock_slew_aim * 1000}] ps at the end"
 } else {
   file copy -force $build_dir/reports/5_eco.drc.rpt $drc_report
 }

@@ -232,10 +232,36 @@ proc reroute_changed {before} {
 }
 
 # Legalization and the incremental route that close a round; the router's
-# faults go to drc_report
+# faults go to drc_report. With hold_unchanged, the cells that the round did
+# not add, resize or move are locked while the new ones are legalized, so
+# that no neighbour moves and has its nets routed anew (a rerouted scan net
+# came out 2.3 times as long in a trial of the closing ECO, runs/20); should
+# the new cells find no room that way, all are legalized as usual.
 set drc_report $build_dir/reports/5_eco.drc.rpt
-proc legalize_and_route {before} {
-  detailed_placement
+proc legalize_and_route {before {hold_unchanged 0}} {
+  set held {}
+  if {$hold_unchanged} {
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+          && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    puts "eco: [llength $held] unchanged cells held in place for legalization"
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    if {!$hold_unchanged} {
+      error $message
+    }
+    puts "eco: legalization with the unchanged cells held failed ($message); all cells legalized"
+    detailed_placement
+  }
   check_placement
   release_sram_buffers
   reroute_changed $before
@@ -457,6 +483,9 @@ proc delay_late_captures {} {
       incr stages
     }
     if {$stage == 0} {
+      puts [format "eco: %d registers of %s miss by up to %.3f ns: left, within a bound of %.3f ns" \
+        [llength $members] $leaf $need $spare]
+      incr skipped [llength $members]
       continue
     }
     puts [format "eco: %d registers of %s miss by up to %.3f ns: clock later by %.3f ns in %d stages (bound %.3f ns)" \
@@ -465,6 +494,117 @@ proc delay_late_captures {} {
     incr chains
   }
   puts "eco: $chains clock chains of $stages buffers for useful skew, $skipped late registers left as they are"
+}
+
+# Useful skew by leaf, for the closing ECO. A chain in front of a leaf's own
+# buffer delays every register of the leaf, and the leaf buffer still drives
+# their clock pins beside them. Chains of the round's kind drove the late
+# registers of a leaf from one new buffer: its net ran slow edges to five
+# registers, and chains of one register each were legalized up to 0.4 ns of
+# wire away where the SRAM outputs crowd the rows (runs/20). The delay meets
+# the worst need of the leaf's late registers; its bound is the least over
+# all the registers of the leaf, each with its bound as above. A leaf with
+# loads other than registers, or a port register among them, or a driver
+# other than a buffer, keeps its clock.
+proc register_bound {inst_name} {
+  set ahead [setup_slack_from [get_pins $inst_name/CLK]]
+  if {$ahead eq ""} {
+    set ahead 1e9
+  }
+  set bound [expr {$ahead - $::setup_margin}]
+  set hold_paths [find_timing_paths -path_delay min -to [get_pins $inst_name/D] -group_path_count 1]
+  if {[llength $hold_paths] > 0} {
+    set bound [expr {min($bound, [get_property [lindex $hold_paths 0] slack] - $::skew_hold_reserve)}]
+  }
+  return $bound
+}
+
+proc delay_late_leaves {} {
+  set keep [dict create]
+  foreach inst [port_registers] {
+    dict set keep [$inst getName] 1
+  }
+  set needs [dict create]
+  set skipped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                  -slack_max $::setup_margin] {
+    set pin_name [get_full_name [get_property $path endpoint]]
+    if {![regexp {^(.*)/D$} $pin_name -> inst_name]} {
+      continue
+    }
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL" || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set need [expr {$::setup_margin - [get_property $path slack]}]
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {![dict exists $needs $leaf] || [dict get $needs $leaf] < $need} {
+      dict set needs $leaf $need
+    }
+  }
+  set chains 0
+  set stages 0
+  dict for {leaf need} $needs {
+    set net [$::block findNet $leaf]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|clkbuf)} [[[$driver getInst] getMaster] getName]]} {
+      puts [format "eco: leaf %s misses by up to %.3f ns: left, not driven by a buffer" $leaf $need]
+      incr skipped
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set registers {}
+    set foreign 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {![regexp {^sg13g2_s?df} [[$load getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"
+          || [dict exists $keep [$load getName]]} {
+        incr foreign
+      } else {
+        lappend registers [$load getName]
+      }
+    }
+    if {$foreign > 0 || [llength $registers] == 0} {
+      puts [format "eco: leaf %s misses by up to %.3f ns: left, %d of its loads are port registers or no registers" \
+        $leaf $need $foreign]
+      incr skipped
+      continue
+    }
+    set spare 1e9
+    foreach inst_name $registers {
+      set spare [expr {min($spare, [register_bound $inst_name])}]
+    }
+    set first [get_pins [lindex $registers 0]/CLK]
+    set base [get_property $first arrival_max_rise]
+    set box [$driver_inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    set driver_input [get_pins [$driver_inst getName]/A]
+    set added 0.0
+    for {set stage 0} {$stage < $::skew_stages_max && $added < $need
+                       && $added + $::skew_stage_delay <= $spare} {incr stage} {
+      set name ${::skew_prefix}_${::skew_count}_$stage
+      insert_buffer -load_pins $driver_input -buffer_cell $::skew_cell -location [list $x $y] \
+        -buffer_name $name -net_name $name
+      [[[[$driver_inst findITerm A] getNet] getFirstOutput] getInst] setDoNotTouch 1
+      set added [expr {[get_property $first arrival_max_rise] - $base}]
+      incr stages
+    }
+    if {$stage == 0} {
+      puts [format "eco: leaf %s misses by up to %.3f ns: left, within a bound of %.3f ns over its %d registers" \
+        $leaf $need $spare [llength $registers]]
+      incr skipped
+      continue
+    }
+    puts [format "eco: leaf %s misses by up to %.3f ns: its %d registers clocked later by %.3f ns in %d stages (bound %.3f ns)" \
+      $leaf $need [llength $registers] $added $stage $spare]
+    incr ::skew_count
+    incr chains
+  }
+  puts "eco: $chains leaves clocked later by chains of $stages buffers, $skipped late leaves left as they are"
 }
 
 # SRAM clocks. The registers behind an SRAM output that misses setup start
@@ -651,3 +791,38 @@ proc sharpen_clock_edges {} {
   puts "eco: $resized clock buffers made stronger for clock-pin slew"
 }
 
+
+# Input ports. A port register keeps its clock (the port budgets count from
+# the mean arrival of the port registers), so a setup miss from an input port
+# is mended on its data path: each buffer or inverter there whose output edge
+# is slower than input_slew_aim at the slow corner takes the x8 cell of its
+# kind. The path from wgt_tdata[1] crossed 1.9 mm through x1 and x2 cells with
+# edges up to 0.97 ns (runs/20).
+set input_slew_aim 0.25
+proc strengthen_input_paths {} {
+  set resized 0
+  set paths [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -group_path_count 200 \
+               -endpoint_path_count 1 -slack_max $::setup_margin]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![regexp {^(.*)/(X|Y)$} [get_full_name $pin] -> inst_name]} {
+        continue
+      }
+      set inst [$::block findInst $inst_name]
+      if {$inst eq "NULL" || ![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size]} {
+        continue
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$size >= 8 || $slew <= $::input_slew_aim} {
+        continue
+      }
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell [get_cells $inst_name] sg13g2_${kind}_8
+      $inst setDoNotTouch $kept
+      incr resized
+    }
+  }
+  puts "eco: [llength $paths] input paths within the setup margin, $resized of their buffers and inverters made x8"
+}
