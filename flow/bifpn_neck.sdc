@@ -71,12 +71,7 @@ switch $mode {
 
 # Port electrical environment
 set data_outputs [get_ports {fin_tready wgt_tready fout_tdata* fout_tvalid fout_tlast fout_tuser* reg_ack reg_rdata* scan_out* mbist_done mbist_fail}]
-# The hand-off timing views (flow/views.tcl sets hand_off_view) are written
-# without the drivers, so that a model holds the block's own delays alone;
-# at the top, the top's own cells drive the pins.
-if {![info exists ::hand_off_view] || !$::hand_off_view} {
-  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-}
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 

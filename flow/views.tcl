@@ -4,12 +4,9 @@
 # alone, because with two corners loaded the fast model was given the slow
 # clock-to-output times. Each session writes the typical parasitics and its
 # corner's scaled copy (flow/setup.tcl); the slow one also writes the
-# abstract, the netlist and the constraints. The constraints leave the
-# ports' driving cells out (flow/bifpn_neck.sdc), so that the models hold the
-# block's own delays alone.
+# abstract, the netlist and the constraints.
 
 set signoff_timing 1
-set hand_off_view 1
 source flow/setup.tcl
 set ::clock_tree_built 1
 set corner $::env(VIEW_CORNER)

@@ -55,3 +55,11 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_gcells,drc,cell_
 19c,working tree,closing ECO with skew chains only: sign-off --only slack electrical,-0.189,-2.66,0.046,,0,,,19-signoff-timing-closing-eco.rst
 19d,e7f9cec,closing ECO with earlier SRAM clocks (final; flow timed as sign-off),-0.189,-2.8,0.059,,0,2.470,,19-signoff-timing-closing-eco.rst
 19d,e7f9cec,sign-off --only slack electrical,-0.107,-0.234,0.059,,,,,19-signoff-timing-closing-eco.rst
+20a,working tree,closing ECO of run 19 with clock-edge and input-path steps; two rounds,-0.267,,0.058,,0,,,20-leaf-chains-input-paths.rst
+20b,working tree,closing ECO with one chain per late register,-0.204,,-0.016,,0,,,20-leaf-chains-input-paths.rst
+20c,working tree,20b with unchanged cells held (stopped in detailed routing),,,,,25,,,20-leaf-chains-input-paths.rst
+20d,907efa3,closing ECO with leaf chains; input-path and clock-edge steps; cells held (final; flow timed as sign-off),-0.212,,0.059,,0,,,20-leaf-chains-input-paths.rst
+20d,907efa3,sign-off --only slack electrical,-0.097,-0.097,0.060,,,,,20-leaf-chains-input-paths.rst
+20e,working tree,20d with a hold reserve of 0.12 ns,-0.391,,0.056,,,,,20-leaf-chains-input-paths.rst
+20f,working tree,20d with own chains for late registers of full leaves (route at its time limit),-0.147,,-0.083,,8,,,20-leaf-chains-input-paths.rst
+20g,working tree,20d with x4 buffers and inverters on every late path (route at its time limit),-0.771,,0.026,,10,,,20-leaf-chains-input-paths.rst
