@@ -317,6 +317,15 @@ proc port_registers {} {
   return [dict values $registers]
 }
 
+# The names of the port registers, as a set
+proc port_register_names {} {
+  set names [dict create]
+  foreach inst [port_registers] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
 proc load_count {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -407,13 +416,10 @@ proc setup_slack_from {pin} {
   return [get_property [lindex $paths 0] slack]
 }
 
-proc delay_late_captures {} {
-  set keep [dict create]
-  foreach inst [port_registers] {
-    dict set keep [$inst getName] 1
-  }
-  set groups [dict create]
-  set skipped 0
+# Registers whose data pin misses setup by less than the margin, worst
+# first, each with its setup slack
+proc late_registers {} {
+  set late {}
   foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
                   -slack_max $::setup_margin] {
     set pin_name [get_full_name [get_property $path endpoint]]
@@ -424,11 +430,21 @@ proc delay_late_captures {} {
     if {$inst eq "NULL" || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
       continue
     }
+    lappend late [list $inst $inst_name [get_property $path slack]]
+  }
+  return $late
+}
+
+proc delay_late_captures {} {
+  set keep [port_register_names]
+  set groups [dict create]
+  set skipped 0
+  foreach late [late_registers] {
+    lassign $late inst inst_name slack
     if {[dict exists $keep $inst_name]} {
       incr skipped
       continue
     }
-    set slack [get_property $path slack]
     set clock_pin [get_pins $inst_name/CLK]
     set ahead [setup_slack_from $clock_pin]
     if {$ahead eq ""} {
@@ -439,7 +455,7 @@ proc delay_late_captures {} {
     set spare [expr {$ahead - $::setup_margin}]
     # A later capture edge takes as much from hold at the data pin, at the
     # slow corner in full, so hold there bounds the delay too.
-    set hold_paths [find_timing_paths -path_delay min -to [get_pins $pin_name] -group_path_count 1]
+    set hold_paths [find_timing_paths -path_delay min -to [get_pins $inst_name/D] -group_path_count 1]
     if {[llength $hold_paths] > 0} {
       set spare [expr {min($spare, [get_property [lindex $hold_paths 0] slack] - $::skew_hold_reserve)}]
     }
@@ -520,23 +536,12 @@ proc register_bound {inst_name} {
 }
 
 proc delay_late_leaves {} {
-  set keep [dict create]
-  foreach inst [port_registers] {
-    dict set keep [$inst getName] 1
-  }
+  set keep [port_register_names]
   set needs [dict create]
   set skipped 0
-  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-                  -slack_max $::setup_margin] {
-    set pin_name [get_full_name [get_property $path endpoint]]
-    if {![regexp {^(.*)/D$} $pin_name -> inst_name]} {
-      continue
-    }
-    set inst [$::block findInst $inst_name]
-    if {$inst eq "NULL" || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set need [expr {$::setup_margin - [get_property $path slack]}]
+  foreach late [late_registers] {
+    lassign $late inst inst_name slack
+    set need [expr {$::setup_margin - $slack}]
     set leaf [[[$inst findITerm CLK] getNet] getName]
     if {![dict exists $needs $leaf] || [dict get $needs $leaf] < $need} {
       dict set needs $leaf $need
