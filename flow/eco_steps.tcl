@@ -516,8 +516,9 @@ proc delay_late_captures {} {
 # buffer delays every register of the leaf, and the leaf buffer still drives
 # their clock pins beside them. Chains of the round's kind drove the late
 # registers of a leaf from one new buffer: its net ran slow edges to five
-# registers, and chains of one register each were legalized up to 0.4 ns of
-# wire away where the SRAM outputs crowd the rows (runs/20). The delay meets
+# registers, and chains of one register each were legalized away from their
+# registers where the SRAM outputs crowd the rows, with clock edges up to
+# 0.38 ns at slow (runs/20). The delay meets
 # the worst need of the leaf's late registers; its bound is the least over
 # all the registers of the leaf, each with its bound as above. A leaf with
 # loads other than registers, or a port register among them, or a driver
@@ -795,7 +796,6 @@ proc sharpen_clock_edges {} {
   }
   puts "eco: $resized clock buffers made stronger for clock-pin slew"
 }
-
 
 # Input ports. A port register keeps its clock (the port budgets count from
 # the mean arrival of the port registers), so a setup miss from an input port
