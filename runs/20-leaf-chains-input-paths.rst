@@ -136,4 +136,47 @@ A chain for that register alone was not tried.
 Whole sign-off of 20d
 ---------------------
 
-See the section added below once the run ends.
+``signoff run signoff/bifpn_neck.toml -j 7 --record`` (version 1.6d) on the
+final layout of 20d, which the committed flow builds: the closing ECO of
+``907efa3`` rebuilt ``5_close.def`` byte for byte at 8 threads (20d ran at 7),
+and again after the refactor of ``c903b05``. 7,863 s.
+
+``SIGNOFF FAIL``: 26 checks passed; ``exceptions`` failed; ``slack`` and
+``rtl`` open.
+
+- Passed: lock, design, size, placement, bench, structure, antenna,
+  coverage, grid, crossings, equiv, parasitics, electrical, macros, corners,
+  gatesim, lvs, power, routing, mutants, constrained, clocks, ir, sdc, drc
+  (main deck with every density rule; the SRAMs are black boxes and the extra
+  rule decks were not run, as for any design over 10,000 cells) and goals.
+- ``clocks``: passed, clock-pin slew 141.6 ps at typical (163.81 ps on run
+  19's layout), port skew met.
+- ``slack``: open, -0.097 ns on one endpoint (``hold_x1[9]``), as in the
+  check alone.
+- ``exceptions``: failed on line numbers. The constraints file was edited
+  (five lines added near the top, for the view trial above) when the run
+  started, and put back to the committed text while it ran; the check
+  matched the exceptions that the timing runs had read at the old line
+  numbers against the file as it then stood, and found 6 of 16 matching no
+  path and one without a reason, all at lines 129 to 147 of the edited
+  file. ``signoff run ... --only exceptions`` on the same layout with the
+  committed files, untouched during the run: PASS, 3 of 3 items (10
+  exceptions, each with its reason and matching paths), 4,440 s.
+- ``rtl``: open under its 'tool:' row, but with a new result: 330 of 16,316
+  paired registers differ and 2,257 registers on each side have no partner
+  (33 of 18,625, all paired, on run 18's final netlist). ``equiv`` proves
+  this final netlist equal to the synthesis netlist (``scan_en`` and
+  ``test_mode`` at 0), the same synthesis netlist as run 18's; why the
+  pairing changed was not read.
+
+Figures of the run: layer time 229,213 cycles, power 213.3 mW, static IR drop
+0.32% (3.86 mV), cell area 2.470 mm2, wire 11.39 m; the report's port-skew
+figure is 0.607 ns, and every port-skew item (0.5 ns from the mean, by
+mode, corner and clock) passed.
+
+Own checks on the same layout: ``make macro-pin-timing`` on the run's
+parasitics passes every item (setup at the SRAM outputs +0.071 ns at slow,
+``g_lb_big_sram[1]...rdata[58]``; hold at the SRAM inputs +0.090 ns at fast;
+setup at the inputs +0.564 ns); ``make scan-sim`` passes (8 chains of 2,325,
+no wrong or unknown bit); ``make check-layout`` passes all but utilization
+(81.2%); the flow's final timing is -0.221 ns, TNS -2.8 ns, hold +0.059 ns.

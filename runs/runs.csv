@@ -63,3 +63,5 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_gcells,drc,cell_
 20e,working tree,20d with a hold reserve of 0.12 ns,-0.391,,0.056,,,,,20-leaf-chains-input-paths.rst
 20f,working tree,20d with own chains for late registers of full leaves (route at its time limit),-0.147,,-0.083,,8,,,20-leaf-chains-input-paths.rst
 20g,working tree,20d with x4 buffers and inverters on every late path (route at its time limit),-0.771,,0.026,,10,,,20-leaf-chains-input-paths.rst
+20d,907efa3,whole sign-off (SIGNOFF FAIL: exceptions read an edited constraints file; slack and rtl open; 26 passed),-0.097,-0.097,0.060,,0,2.470,,20-leaf-chains-input-paths.rst
+20d,907efa3,sign-off --only exceptions on the untouched files (passed),,,,,,,,20-leaf-chains-input-paths.rst
