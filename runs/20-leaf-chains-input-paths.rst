@@ -139,7 +139,12 @@ Whole sign-off of 20d
 ``signoff run signoff/bifpn_neck.toml -j 7 --record`` (version 1.6d) on the
 final layout of 20d, which the committed flow builds: the closing ECO of
 ``907efa3`` rebuilt ``5_close.def`` byte for byte at 8 threads (20d ran at 7),
-and again after the refactor of ``c903b05``. 7,863 s.
+and again after the refactor of ``c903b05``; a clean-clone CI run of
+``c903b05`` (``.ci/run``, empty HOME, 8 threads) rebuilt ``5_route.def``,
+``5_eco.def``, ``5_close.def`` and ``6_final.def`` byte for byte, and its
+layout, timing and equivalence gates passed against ``signoff/pending``
+(the own proof of the final netlist against the RTL passed). The whole
+sign-off took 7,863 s.
 
 ``SIGNOFF FAIL``: 26 checks passed; ``exceptions`` failed; ``slack`` and
 ``rtl`` open.

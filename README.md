@@ -34,7 +34,7 @@ equivalence to synthesis and gate simulation.
   (`runs/17` to `runs/20`): on this netlist it finds 330 registers apart and
   2,257 unpaired, where run 18's gave 33; sign-off `equiv` proves this final
   netlist equal to the synthesis netlist, and the own proof of the final
-  netlist against the RTL runs in CI.
+  netlist against the RTL passes (clean-clone CI run of `c903b05`).
 
 Utilization misses its target. Every miss is listed with its figure in
 `signoff/pending`. The RTL was frozen at `855638f`; one later change to
@@ -68,7 +68,7 @@ sign-off of `runs/20` ran (`signoff/bifpn_neck`, version 1.6d).
 | memory BIST on the final netlist | passes | passes | whole sign-off `gatesim`, run 20 |
 | coverage | 90% of lines and branches | passed | whole sign-off `coverage`, run 20 |
 | mutants | 26 of 30, and 14 of 20 in control | passed | whole sign-off `mutants`, run 20 |
-| equivalence, final netlist and RTL | proved | sign-off `equiv` (final against synthesis) passes; the own proof of the final netlist against the RTL runs in CI; sign-off `rtl` finds 330 registers apart and 2,257 unpaired on this netlist (33 on run 18's), listed as a fault of that check | whole sign-off, run 20; `runs/17` to `runs/20` |
+| equivalence, final netlist and RTL | proved | sign-off `equiv` (final against synthesis) passes; the own proof of the final netlist against the RTL passes (clean-clone CI, `c903b05`); sign-off `rtl` finds 330 registers apart and 2,257 unpaired on this netlist (33 on run 18's), listed as a fault of that check | whole sign-off, run 20; `runs/17` to `runs/20` |
 
 ## What is closed and what is open
 
@@ -89,8 +89,10 @@ Closed:
   `signoff/pending`; hand-off views (`make views`, run on the layout of
   `runs/20`) and `make signoff`. The closing ECO of `907efa3` and of
   `c903b05` rebuilt `5_close.def` of `runs/20` byte for byte from its
-  `5_eco.def`; a clean-clone CI run of `c903b05` rebuilt `5_route.def` byte
-  for byte (`runs/20`).
+  `5_eco.def`; a clean-clone CI run of `c903b05` rebuilt `5_route.def`,
+  `5_eco.def`, `5_close.def` and `6_final.def` of `runs/20` byte for byte,
+  and its layout, timing and equivalence gates passed against
+  `signoff/pending` (`runs/20`).
 - A closed route: no router fault and no antenna after the ECO round and the
   closing ECO; LVS clean and DRC clean with every density rule met (whole
   sign-off, `runs/20`).
