@@ -6,10 +6,12 @@
 # found the registers behind the line-buffer SRAM outputs late (runs/18). This
 # stage reads the routed database of the round as sign-off does
 # (flow/setup.tcl), clocks the SRAMs whose read paths miss earlier where their
-# inputs leave room, clocks the leaves of registers that still miss setup by
-# less than the margin later where every register of the leaf leaves room
-# (runs/20), gives the clock buffers that drive slow clock edges a stronger
-# cell, and the buffers of input-port paths that miss the x8 cell. It repairs
+# inputs leave room, gives the slow buffers and inverters of late paths the
+# size that serves their endpoint best where their row makes room (runs/21),
+# clocks the leaves of registers that still miss setup by less than the
+# margin later where every register of the leaf leaves room (runs/20), gives
+# the clock buffers that drive slow clock edges a stronger cell, and the
+# buffers of input-port paths that miss the x8 cell. It repairs
 # hold, legalizes the new and changed cells with the others held in place,
 # and routes again only the nets of new and moved cells.
 
@@ -40,6 +42,8 @@ proc close_round {round} {
     advance_sram_clocks
     eco_slacks "after the SRAM clocks"
   }
+  strengthen_late_paths
+  eco_slacks "after the late paths"
   delay_late_leaves
   eco_slacks "after the clock chains"
   sharpen_clock_edges

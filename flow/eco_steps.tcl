@@ -831,3 +831,250 @@ proc strengthen_input_paths {} {
   }
   puts "eco: [llength $paths] input paths within the setup margin, $resized of their buffers and inverters made x8"
 }
+
+# Room beside a cell. A cell that the closing ECO makes larger takes its
+# new sites in its own row: the cells on one side of it shift along the row
+# by as much as they must, up to the first free sites or decap cells, so that
+# each moves by no more than the growth. Legalization would instead carry a
+# neighbour, or the cell, to the nearest free sites: in the rows of the
+# fusion and dot-product logic every site is taken, and in trial 21a it moved
+# a neighbour of an inverter made x4 by 172 um, which turned a path of the
+# dot products from -0.005 to -0.251 ns; trial 21c found no free sites within
+# 100 um of the two inverters of hold_x1[9] (runs/21). Decap cells of the
+# route stage give way where cells need their sites.
+proc is_decap {inst} {
+  return [regexp {^sg13g2_decap_} [[$inst getMaster] getName]]
+}
+
+# The cells of each row by the row's lower edge, macros in every row that
+# they cover, with the span of each row
+proc index_rows {} {
+  set ::row_spans [dict create]
+  set ::row_cells [dict create]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    dict set ::row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    dict set ::row_cells [$box yMin] {}
+  }
+  foreach inst [$::block getInsts] {
+    if {[string match FILL_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      dict for {y span} $::row_spans {
+        if {$y >= [$box yMin] && $y < [$box yMax]} {
+          dict lappend ::row_cells $y $inst
+        }
+      }
+    } elseif {[dict exists $::row_cells [$box yMin]]} {
+      dict lappend ::row_cells [$box yMin] $inst
+    }
+  }
+}
+
+# The shifts that free the span from start to end of row y for inst, pushing
+# the cells beyond it towards direction (1 right, -1 left), as a list of
+# {cell x}; none where a cell in the way cannot move or the row ends first
+proc row_shifts {y start end inst direction} {
+  lassign [dict get $::row_spans $y] row_left row_right
+  set cells {}
+  foreach other [dict get $::row_cells $y] {
+    if {$other ne $inst && ![is_decap $other]} {
+      set box [$other getBBox]
+      lappend cells [list [$box xMin] [$box xMax] $other]
+    }
+  }
+  set shifts {}
+  if {$direction > 0} {
+    set edge $end
+    foreach cell [lsort -integer -index 0 $cells] {
+      lassign $cell from to other
+      if {$to <= $start} {
+        continue
+      }
+      if {$from >= $edge} {
+        break
+      }
+      if {[[$other getMaster] isBlock] || [$other getPlacementStatus] ne "PLACED"} {
+        return none
+      }
+      lappend shifts [list $other $edge]
+      set edge [expr {$edge + $to - $from}]
+    }
+    if {$edge > $row_right} {
+      return none
+    }
+    return $shifts
+  }
+  set edge $start
+  foreach cell [lsort -integer -decreasing -index 1 $cells] {
+    lassign $cell from to other
+    if {$from >= $end} {
+      continue
+    }
+    if {$to <= $edge} {
+      break
+    }
+    if {[[$other getMaster] isBlock] || [$other getPlacementStatus] ne "PLACED"} {
+      return none
+    }
+    set edge [expr {$edge - ($to - $from)}]
+    lappend shifts [list $other $edge]
+  }
+  if {$edge < $row_left} {
+    return none
+  }
+  return $shifts
+}
+
+# Room in its row for inst at width, from old_span ({left y right}, its
+# place before): it grows to the right, or keeps its right edge and grows to
+# the left, whichever shifts fewer cells, as {x shifts}; "" where neither
+# side has room within row_shift_max cells
+set row_shift_max 40
+proc row_room {inst old_span width} {
+  lassign $old_span old_left y old_right
+  if {![dict exists $::row_spans $y]} {
+    return ""
+  }
+  set left_start [expr {$old_right - $width}]
+  set best ""
+  foreach plan [list [list $old_left [row_shifts $y $old_left [expr {$old_left + $width}] $inst 1]] \
+                  [list $left_start [row_shifts $y $left_start $old_right $inst -1]]] {
+    lassign $plan x shifts
+    if {$shifts eq "none" || [llength $shifts] > $::row_shift_max} {
+      continue
+    }
+    if {$best eq "" || [llength $shifts] < [llength [lindex $best 1]]} {
+      set best $plan
+    }
+  }
+  return $best
+}
+
+# Places inst at x in row y, shifts the cells of the plan, and removes the
+# decap cells under their new spans; returns how many decap cells went
+proc take_room {inst y x shifts} {
+  $inst setLocation $x $y
+  set spans [list [list $x [expr {$x + [[$inst getMaster] getWidth]}]]]
+  foreach shift $shifts {
+    lassign $shift other other_x
+    $other setLocation $other_x $y
+    lappend spans [list $other_x [expr {$other_x + [[$other getMaster] getWidth]}]]
+  }
+  set kept {}
+  set removed 0
+  foreach other [dict get $::row_cells $y] {
+    if {[is_decap $other]} {
+      set box [$other getBBox]
+      set under 0
+      foreach span $spans {
+        if {[$box xMin] < [lindex $span 1] && [$box xMax] > [lindex $span 0]} {
+          set under 1
+        }
+      }
+      if {$under} {
+        odb::dbInst_destroy $other
+        incr removed
+        continue
+      }
+    }
+    lappend kept $other
+  }
+  dict set ::row_cells $y $kept
+  return $removed
+}
+
+# Late paths between registers. Where the repairs of the earlier stages left
+# an x1 or x2 buffer or inverter to drive a long wire, its edge is slow and
+# its delay large: the path of the fusion register hold_x1[9] crossed two
+# such inverters in 0.70 and 0.65 ns, and sign-off failed it by 0.097 ns
+# (runs/20). Each buffer or inverter on a path within the setup margin whose
+# output edge is slower than late_slew_aim at the slow corner, and whose
+# endpoint is still within the margin, is tried at every larger size of its
+# kind up to x8 for which its row makes room (row_room), and keeps the size
+# that gives the path's endpoint the most setup slack (the smaller one where
+# two lie within late_size_step of each other), provided that this gains at
+# least late_size_gain there and does not lower the design's worst setup
+# slack. The gain asked is large because every size taken moves cells and
+# has their nets routed again; trial 21a took a size for 0.045 ns (runs/21).
+# Hold is repaired after, as for the other edits of the round.
+set late_slew_aim 0.4
+set late_size_step 0.01
+set late_size_gain 0.2
+proc endpoint_setup_slack {pin} {
+  set paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "endpoint_setup_slack: no path to [get_full_name $pin]"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc strengthen_late_paths {} {
+  set resized 0
+  set tried 0
+  set done [dict create]
+  index_rows
+  set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+               -slack_max $::setup_margin]
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![regexp {^(.*)/(X|Y)$} [get_full_name $pin] -> inst_name] || [dict exists $done $inst_name]} {
+        continue
+      }
+      set inst [$::block findInst $inst_name]
+      if {$inst eq "NULL" || ![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size]} {
+        continue
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$size >= 8 || $slew <= $::late_slew_aim} {
+        continue
+      }
+      dict set done $inst_name 1
+      set base [endpoint_setup_slack $endpoint]
+      if {$base >= $::setup_margin} {
+        continue
+      }
+      incr tried
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      set cell [get_cells $inst_name]
+      set original sg13g2_${kind}_$size
+      set worst [sta::worst_slack_cmd max]
+      set best $original
+      set best_slack $base
+      set best_room ""
+      set box [$inst getBBox]
+      set old_span [list [$box xMin] [$box yMin] [$box xMax]]
+      foreach larger {2 4 8} {
+        set master [[ord::get_db] findMaster sg13g2_${kind}_$larger]
+        set room [row_room $inst $old_span [$master getWidth]]
+        if {$larger <= $size || $room eq ""} {
+          continue
+        }
+        replace_cell $cell sg13g2_${kind}_$larger
+        set slack [endpoint_setup_slack $endpoint]
+        if {$slack > $best_slack + $::late_size_step && [sta::worst_slack_cmd max] >= $worst} {
+          set best sg13g2_${kind}_$larger
+          set best_slack $slack
+          set best_room $room
+        }
+      }
+      if {$best_slack >= $base + $::late_size_gain} {
+        replace_cell $cell $best
+        lassign $best_room x shifts
+        set decaps [take_room $inst [lindex $old_span 1] $x $shifts]
+        incr resized
+        puts [format "eco: %s (%s, edge %.3f ns) made %s, %d cells shifted, %d decap cells removed: %s from %.3f to %.3f ns" \
+                $inst_name $original $slew $best [llength $shifts] $decaps [get_full_name $endpoint] $base $best_slack]
+      } else {
+        replace_cell $cell $original
+      }
+      $inst setDoNotTouch $kept
+    }
+  }
+  puts "eco: [llength $paths] paths within the setup margin, $resized of $tried slow buffers and inverters on them made larger"
+}
