@@ -30,8 +30,14 @@ $(ROUTE_DEF): $(CTS_DEF) $(FLOW_SETUP) flow/route.tcl flow/spares.tcl
 $(ECO_DEF): $(ROUTE_DEF) $(FLOW_SETUP) flow/eco.tcl flow/eco_steps.tcl
 	ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) $(PNR_RUN) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -30 $(BUILD)/eco.log; exit 1; }
 
-$(CLOSE_DEF): $(ECO_DEF) $(FLOW_SETUP) flow/close.tcl flow/eco_steps.tcl
-	ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) $(PNR_RUN) flow/close.tcl > $(BUILD)/close.log 2>&1 || { tail -30 $(BUILD)/close.log; exit 1; }
+# The closing ECO in two passes, the second from the first one's database
+$(CLOSE1_DEF): $(ECO_DEF) $(FLOW_SETUP) flow/close.tcl flow/eco_steps.tcl
+	CLOSE_PASS=1 CLOSE_INPUT=5_eco CLOSE_OUTPUT=5_close1 ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
+	  $(PNR_RUN) flow/close.tcl > $(BUILD)/close1.log 2>&1 || { tail -30 $(BUILD)/close1.log; exit 1; }
+
+$(CLOSE_DEF): $(CLOSE1_DEF) $(FLOW_SETUP) flow/close.tcl flow/eco_steps.tcl
+	CLOSE_PASS=2 CLOSE_INPUT=5_close1 CLOSE_OUTPUT=5_close ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
+	  $(PNR_RUN) flow/close.tcl > $(BUILD)/close.log 2>&1 || { tail -30 $(BUILD)/close.log; exit 1; }
 
 $(FINAL_DEF): $(CLOSE_DEF) $(FLOW_SETUP) flow/finish.tcl flow/fill.json
 	STAGE_DEF=$(CLOSE_DEF) $(PNR_RUN) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || { tail -30 $(BUILD)/finish.log; exit 1; }
