@@ -15,6 +15,7 @@ PLACE_DEF = $(BUILD)/3_place.def
 CTS_DEF = $(BUILD)/4_cts.def
 ROUTE_DEF = $(BUILD)/5_route.def
 ECO_DEF = $(BUILD)/5_eco.def
+CLOSE1_DEF = $(BUILD)/5_close1.def
 CLOSE_DEF = $(BUILD)/5_close.def
 FINAL_DEF = $(BUILD)/6_final.def
 GDS = $(BUILD)/$(DESIGN).gds
@@ -130,6 +131,7 @@ ci-layout: $(PLACE_DEF) place-timing
 	$(MAKE) early
 	$(MAKE) gds final-timing
 	$(PYTHON) scripts/ci_gate.py checks $(BUILD)/reports/5_eco.checks route
+	$(PYTHON) scripts/ci_gate.py checks $(BUILD)/reports/5_close1.checks route
 	$(PYTHON) scripts/ci_gate.py checks $(BUILD)/reports/5_close.checks route
 	-$(MAKE) check-layout
 	$(PYTHON) scripts/ci_gate.py checks $(BUILD)/check_layout.log layout

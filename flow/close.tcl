@@ -15,13 +15,23 @@
 # hold, legalizes the new and changed cells with the others held in place,
 # and routes again only the nets of new and moved cells.
 
+# The stage runs in passes (CLOSE_PASS, default 1), each from the database
+# of the one before (CLOSE_INPUT, default 5_eco) to its own (CLOSE_OUTPUT,
+# default 5_close). The second pass mends what the first one's route moved:
+# after the first, the line-buffer SRAM reads of g_lb_big_sram[0] and [1]
+# missed by up to 0.024 ns at sign-off, since a clock net that the router
+# took up and laid anew brought their capture clock 0.11 ns earlier (runs/21).
+set close_pass [expr {[info exists ::env(CLOSE_PASS)] ? $::env(CLOSE_PASS) : 1}]
+set close_input [expr {[info exists ::env(CLOSE_INPUT)] ? $::env(CLOSE_INPUT) : "5_eco"}]
+set close_output [expr {[info exists ::env(CLOSE_OUTPUT)] ? $::env(CLOSE_OUTPUT) : "5_close"}]
+
 set signoff_timing 1
 source flow/setup.tcl
-load_routed_stage $build_dir/5_eco.def $build_dir/5_close.start.spef
+load_routed_stage $build_dir/$close_input.def $build_dir/$close_output.start.spef
 
 source flow/eco_steps.tcl
-set drc_report $build_dir/reports/5_close.drc.rpt
-set skew_prefix close_delay
+set drc_report $build_dir/reports/$close_output.drc.rpt
+set skew_prefix [expr {$close_pass == 1 ? "close_delay" : "close${close_pass}_delay"}]
 lassign [eco_slacks before] setup_slack hold_slack
 
 # The flow reads the endpoints that sign-off fails 0.01 to 0.27 ns below
@@ -51,7 +61,7 @@ proc close_round {round} {
   eco_slacks "after the clock edges and input paths"
   repair_timing -hold -hold_margin $::hold_margin
   legalize_and_route $before 1
-  extract_routed $::build_dir/5_close.spef
+  extract_routed $::build_dir/$::close_output.spef
   eco_slacks "after round $round"
 }
 
@@ -71,11 +81,11 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
   }
   filler_placement -prefix FILL_ $fill_cells
   connect_supplies
-  extract_routed $build_dir/5_close.spef
+  extract_routed $build_dir/$close_output.spef
   eco_slacks after
   puts "eco: [llength [slow_clock_registers]] register clock pins slower than [expr {$clock_slew_aim * 1000}] ps at the end"
 } else {
-  file copy -force $build_dir/reports/5_eco.drc.rpt $drc_report
+  file copy -force $build_dir/reports/$close_input.drc.rpt $drc_report
 }
-write_route_checks $build_dir/reports/5_close
-write_def $build_dir/5_close.def
+write_route_checks $build_dir/reports/$close_output
+write_def $build_dir/$close_output.def
