@@ -119,7 +119,7 @@ clean clone and judged by one whole sign-off run (``runs/12-first-signoff.rst``)
      - The ``fusion_swish`` unit bench passes over all 256 inputs at each ``fs``; every output beat of the bench runs matches the model.
    * - DR-6
      - met
-     - Whole sign-off of the routed layout (runs/16): every SRAM pin meets setup and hold in ``func`` and ``mbist`` at slow, typical and fast, with at least 0.222 ns at each pin. The read paths of the 1024x64 macros are the closest at slow. Two SRAM outputs carried more than their 64 fF load limit there; the ECO round of runs/17 buffers them at their pins, and the whole sign-off of runs/17 finds none over the limit. On the layout of runs/18, whose ECO round gives late registers their clocks later, ``make macro-pin-timing`` on the whole sign-off's parasitics finds the read path of ``g_lb_big_sram[0]`` (``A_DOUT[56]``) 0.180 ns short at slow, the sign-off's worst setup path; hold at the SRAM inputs keeps +0.024 ns at fast. The closing ECO of runs/19 clocks the two large line-buffer SRAMs and two weight SRAMs from the net above their clock leaf, 0.10 to 0.12 ns earlier, where their inputs had 0.84 ns of setup slack or more: that read path is then 0.042 ns short at slow, and hold at the SRAM inputs keeps +0.097 ns at fast (``make macro-pin-timing`` on the parasitics of sign-off ``slack``; the whole sign-off was not run on that layout). The closing ECO of runs/20 clocks the leaves of the late read registers later: on its layout, whose whole sign-off ran, ``make macro-pin-timing`` on that run's parasitics passes every item (setup at the SRAM outputs +0.071 ns at slow, hold at the SRAM inputs +0.090 ns at fast). Closed for the SRAM pins; the block's setup miss (-0.097 ns on one fusion register) is listed in ``signoff/pending``.
+     - Whole sign-off of the routed layout (runs/16): every SRAM pin meets setup and hold in ``func`` and ``mbist`` at slow, typical and fast, with at least 0.222 ns at each pin. The read paths of the 1024x64 macros are the closest at slow. Two SRAM outputs carried more than their 64 fF load limit there; the ECO round of runs/17 buffers them at their pins, and the whole sign-off of runs/17 finds none over the limit. On the layout of runs/18, whose ECO round gives late registers their clocks later, ``make macro-pin-timing`` on the whole sign-off's parasitics finds the read path of ``g_lb_big_sram[0]`` (``A_DOUT[56]``) 0.180 ns short at slow, the sign-off's worst setup path; hold at the SRAM inputs keeps +0.024 ns at fast. The closing ECO of runs/19 clocks the two large line-buffer SRAMs and two weight SRAMs from the net above their clock leaf, 0.10 to 0.12 ns earlier, where their inputs had 0.84 ns of setup slack or more: that read path is then 0.042 ns short at slow, and hold at the SRAM inputs keeps +0.097 ns at fast (``make macro-pin-timing`` on the parasitics of sign-off ``slack``; the whole sign-off was not run on that layout). The closing ECO of runs/20 clocks the leaves of the late read registers later: on its layout, whose whole sign-off ran, ``make macro-pin-timing`` on that run's parasitics passes every item (setup at the SRAM outputs +0.071 ns at slow, hold at the SRAM inputs +0.090 ns at fast). The second pass of the closing ECO of runs/21 clocks the two large line-buffer SRAMs a further 0.29 ns earlier, where their inputs keep 1.15 and 1.87 ns of setup slack; on that layout, whose whole sign-off ran, ``make macro-pin-timing`` on that run's parasitics passes every item (setup at the SRAM outputs +0.105 ns at slow, hold at the SRAM inputs +0.074 ns at fast, setup at the inputs +0.544 ns), and sign-off ``slack`` passes. Closed for the SRAM pins.
    * - DR-7
      - met
      - ``workload`` and ``stalls`` pass; ``weight_tail`` passed in the area-cut runs outside the sign-off set.

@@ -29,9 +29,11 @@ target                   writes                                  what it does
                                                                  diodes, decap, detailed route (time limit)
 ``eco``                  ``build/flow/5_eco.def``                timing ECO on the extracted routed database,
                                                                  when setup or hold misses
-``close``                ``build/flow/5_close.def``              closing ECO, timed as sign-off times: earlier
-                                                                 SRAM clocks, leaf chains, clock edges, input
-                                                                 paths, hold repair
+``close``                ``build/flow/5_close.def``              closing ECO, timed as sign-off times, in two
+                                                                 passes (``5_close1.def``, then
+                                                                 ``5_close.def``): earlier SRAM clocks, sizes
+                                                                 for slow cells of late paths, leaf chains,
+                                                                 clock edges, input paths, hold repair
 ``final``                ``build/flow/6_final.def``              metal fill, final netlist, spare-cell list
 ``gds``                  ``build/flow/bifpn_neck.gds``           the final DEF merged with the kit's layouts,
                                                                  Activ fill
@@ -64,13 +66,17 @@ capacitance by 1.12 at slow and 0.88 at fast. A script that sets
 the closing ECO (``flow/close.tcl``), the reports of routed stages, the
 hand-off views and the SRAM pin check (``runs/19``). The closing ECO clocks
 an SRAM whose read paths miss from the net above its clock leaf, where the
-setup slack at its inputs leaves room; puts a chain of buffers in front of
+setup slack at its inputs leaves room; gives a slow buffer or inverter of a
+late path the larger size that serves its endpoint best where its row makes
+room by shifting a few cells; puts a chain of buffers in front of
 the leaf buffer of registers that still miss, where every register of the
 leaf leaves room in the paths it starts and in hold at its data pin; gives
 clock buffers that drive slow edges a stronger cell, and the buffers of
 input-port paths that miss the x8 cell; repairs hold; legalizes the new and
 changed cells with the others held in place, and routes again only the nets
-of new and moved cells (``runs/20``).
+of new and moved cells (``runs/20``). The stage runs twice, the second pass
+on the first one's routed layout, to mend what that route moved
+(``runs/21``).
 
 The ECO round, for its part, takes the buffers off the failing paths, so that
 ``repair_design`` buffers those nets afresh as trees, repairs setup and hold,
