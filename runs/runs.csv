@@ -65,3 +65,5 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_gcells,drc,cell_
 20g,working tree,20d with x4 buffers and inverters on every late path (route at its time limit),-0.771,,0.026,,10,,,20-leaf-chains-input-paths.rst
 20d,907efa3,whole sign-off (SIGNOFF FAIL: exceptions read an edited constraints file; slack and rtl open; 26 passed),-0.097,-0.097,0.060,,0,2.470,,20-leaf-chains-input-paths.rst
 20d,907efa3,sign-off --only exceptions on the untouched files (passed),,,,,,,,20-leaf-chains-input-paths.rst
+21f,bc47d3f,closing ECO pass 1 (sign-off --only slack,electrical: 4 SRAM reads miss),-0.024,-0.072,0.059,,,2.470,,21-late-path-sizes.rst
+21g,05912c1,whole sign-off (SIGNOFF OPEN: rtl open; 28 passed),0.013,0.0,0.056,,0,2.470,,21-late-path-sizes.rst

@@ -3,16 +3,16 @@ bifpn_neck,bench_layer_cycles,229213
 bifpn_neck,bench_mbist_cycles,20488
 bifpn_neck,bench_peak_from_ns,496330
 bifpn_neck,bench_peak_to_ns,1.34454e+06
-bifpn_neck,cell_area_um2,2.4701e+06
+bifpn_neck,cell_area_um2,2.47045e+06
 bifpn_neck,core_area_um2,6.88479e+06
 bifpn_neck,die_area_um2,6.99712e+06
 bifpn_neck,excepted_endpoints,1000
 bifpn_neck,exceptions,10
-bifpn_neck,hold_slack_ns,0.059877
+bifpn_neck,hold_slack_ns,0.05571
 bifpn_neck,max_delays_ns,12.692
 bifpn_neck,period_ns,7.692
-bifpn_neck,power_mw,213.291
-bifpn_neck,setup_slack_ns,-0.096584
+bifpn_neck,power_mw,213.258
+bifpn_neck,setup_slack_ns,0.012593
 bifpn_neck,synth_cells,120733
 bifpn_neck,timed_endpoints,166186
-bifpn_neck,wire_length_um,1.1394e+07
+bifpn_neck,wire_length_um,1.13818e+07
