@@ -294,6 +294,7 @@ module bifpn_neck_tb;
   // control in between, so two bench threads never drive the port together.
   bit reg_lock = 1'b0;
   bit reg_random_gaps = 1'b1;
+  real reg_raise_delay_ns = 0.0;
 
   task automatic reg_transfer(input logic write, input logic [7:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit acked, output realtime ack_time);
@@ -311,6 +312,8 @@ module bifpn_neck_tb;
     if (reg_random_gaps)
       repeat (random_below(3))
         @(posedge clk_reg);
+    if (reg_raise_delay_ns > 0.0)
+      #(reg_raise_delay_ns);
     reg_wr <= write;
     reg_addr <= address;
     reg_wdata <= data;
@@ -525,14 +528,13 @@ module bifpn_neck_tb;
   // A beat in the queue is {tlast, tuser, tdata} in bits 80:0, as in fin.hex.
   logic [83:0] fin_queue [$];
   int          fin_gap_percent = 0;
+  int          fin_queued_ahead = 0;
   longint      fin_accepted = 0;
   longint      layer_first_cycle = -1;
   realtime     last_fin_time = 0.0;
 
   always @(posedge clk_core) begin
     if (fin_tvalid && fin_tready === 1'b1) begin
-      if (fin_tuser[9])
-        layer_first_cycle = cycle;
       fin_accepted++;
       last_fin_time = $realtime;
       void'(fin_queue.pop_front());
@@ -568,6 +570,25 @@ module bifpn_neck_tb;
       beat[79:74] = '0;
       fin_queue.push_back(beat);
     end
+  endtask
+
+  // Next layer's input queued right behind this one's, as a DMA that runs
+  // ahead would send it. Its beats wait on the port until the next START.
+  logic [83:0] next_fin_mem [FIN_BEATS_MAX];
+  logic [31:0] next_count_mem [3];
+
+  task automatic queue_next_input(input string name);
+    foreach (next_count_mem[i])
+      next_count_mem[i] = '0;
+    $readmemh({"tests/cases/", name, "/counts.hex"}, next_count_mem);
+    $readmemh({"tests/cases/", name, "/fin.hex"}, next_fin_mem);
+    if (next_count_mem[1] == 0 || next_count_mem[1] > FIN_BEATS_MAX || !next_fin_mem[0][73]) begin
+      report_error($sformatf("case %s: no input to queue behind the layer", name));
+      return;
+    end
+    for (int i = 0; i < int'(next_count_mem[1]); i++)
+      fin_queue.push_back(next_fin_mem[i]);
+    fin_queued_ahead = int'(next_count_mem[1]);
   endtask
 
   // Keep only the beat on the port and the next ones, as a DMA cut short would.
@@ -755,10 +776,57 @@ module bifpn_neck_tb;
     end
   end
 
+  // Input beats of a layer
+  // No fin_ beat may be taken while no layer runs, which includes the time from
+  // the layer's last input beat to the next START. A beat counts as used when
+  // its node and row are those of the next case beat, as the block's own tag
+  // check decides. The window closes as the bench sends an accepted START.
+  localparam int FIN_IDLE  = 0;
+  localparam int FIN_FIRST = 1;
+  localparam int FIN_LAYER = 2;
+
+  int fin_state = FIN_IDLE;
+  int fin_used = 0;
+  bit fin_drained = 1'b0;
+
+  task automatic note_start();
+    fin_state = FIN_FIRST;
+    fin_used = 0;
+    fin_drained = 1'b0;
+  endtask
+
+  always @(negedge rst_core_n) begin
+    fin_state = FIN_IDLE;
+    fin_drained = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && fin_tvalid && fin_tready === 1'b1) begin
+      case (fin_state)
+        FIN_FIRST:
+          if (fin_tuser[9]) begin
+            fin_state = FIN_LAYER;
+            fin_used = 1;
+            layer_first_cycle = cycle;
+          end
+        FIN_LAYER:
+          if (fin_tuser[8:0] == fin_mem[fin_used][72:64])
+            fin_used++;
+        default:
+          report_error($sformatf("fin_ beat taken %s: node %0d row %0d first %b", fin_drained
+                                 ? "after the layer's last input beat, before the next START" : "while no layer runs",
+                                 fin_tuser[8:6], fin_tuser[5:0], fin_tuser[9]));
+      endcase
+      if (fin_state == FIN_LAYER && fin_used == fin_count) begin
+        fin_state = FIN_IDLE;
+        fin_drained = 1'b1;
+      end
+    end
+  end
+
   // Four-phase rules on the register port
   bit reg_reset_seen = 1'b0;
   bit core_low_now = 1'b0;
-  bit core_low_last = 1'b0;
   bit reg_ack_last = 1'b0;
   bit reg_req_last = 1'b0;
   bit ack_given = 1'b0;
@@ -794,8 +862,6 @@ module bifpn_neck_tb;
           report_error("reg_ack rose without reg_req");
         if (ack_given)
           report_error("reg_ack rose twice for one request");
-        if (core_low_last)
-          report_error("reg_ack rose while rst_core_n was low");
         ack_given = 1'b1;
       end
       if (reg_ack === 1'b0 && reg_ack_last && reg_req_last && reg_quiet_edges > 2)
@@ -804,10 +870,29 @@ module bifpn_neck_tb;
         ack_given = 1'b0;
     end
     reg_reset_seen = 1'b0;
-    core_low_last = core_low_interval;
     core_low_now = 1'b0;
     reg_ack_last = (reg_ack === 1'b1);
     reg_req_last = reg_req;
+  end
+
+  // Acknowledge as a core reset begins
+  // reg_bank samples rst_core_n through two flops, so an acknowledge that
+  // arrived before it takes the flag can still raise reg_ack at the first,
+  // second or third clk_reg edge after rst_core_n falls. Later edges in the
+  // reset are checked here, and the edges after the release below.
+  int reg_edges_after_fall = 1000;
+
+  always @(negedge rst_core_n)
+    reg_edges_after_fall = 0;
+
+  always @(posedge clk_reg)
+    if (reg_edges_after_fall < 1000)
+      reg_edges_after_fall++;
+
+  always @(posedge reg_ack) begin
+    if (judge_reset && !test_mode && !rst_core_n && rst_reg_n && reg_edges_after_fall > 3)
+      report_error($sformatf("reg_ack rose at clk_reg edge %0d after rst_core_n fell, in the core reset",
+                             reg_edges_after_fall));
   end
 
   // Register side hold after a core reset
@@ -867,6 +952,7 @@ module bifpn_neck_tb;
   task automatic start_layer(input int check_beats, input bit short);
     logic [31:0] value;
     arm_output_check(check_beats, short);
+    note_start();
     reg_write(ADDR_CTRL, 32'h1);
     layer_running = 1'b1;
     read_status(value);
@@ -912,8 +998,11 @@ module bifpn_neck_tb;
     wait_status(32'(1) << DONE, 32'h3, 60, "end of layer", value);
     if ((value & mask) !== ((WGT_VALID_ALL | (32'(1) << DONE)) & mask))
       report_error($sformatf("STATUS after the layer %h", value));
-    if (fin_queue.size() != 0)
-      report_error($sformatf("%0d input beats not taken by the end of the layer", fin_queue.size()));
+    if (fin_queue.size() != fin_queued_ahead)
+      report_error($sformatf("%0d input beats queued at the end of the layer, %0d of them for the next one",
+                             fin_queue.size(), fin_queued_ahead));
+    if (fin_state != FIN_IDLE || fin_used != fin_count)
+      report_error($sformatf("%0d of %0d input beats used by the end of the layer", fin_used, fin_count));
     fout_mode = FOUT_NONE;
     layers_expected++;
     check_reg(ADDR_LAYERS, 32'(layers_expected), 32'hFFFF_FFFF, "LAYERS");
@@ -1007,7 +1096,7 @@ module bifpn_neck_tb;
     realtime     ack_time;
     bit          must_refuse;
 
-    while (fin_queue.size() != 0)
+    while (fin_queue.size() > fin_queued_ahead)
       @(negedge clk_core);
     status_poll_enable = 1'b0;
     note($sformatf("tail: %0d output beats after the last input beat", fout_limit - fout_index));
@@ -1055,6 +1144,7 @@ module bifpn_neck_tb;
     fout_ready_percent = 100;
     start_layer(fout_count, 1'b0);
     push_case_input(0, fin_count - 1);
+    queue_next_input("layer_b");
     status_poll_enable = 1'b1;
     fork
       poll_status();
@@ -1067,11 +1157,14 @@ module bifpn_neck_tb;
     wait_weights_sent();
     check_reg(ADDR_STATUS, WGT_VALID_ALL, WGT_VALID_ALL, "weight block loaded after the layer");
 
-    // Second layer back to back, checked over its first beats
+    // Second layer, whose input has waited on fin_ since the first one's last
+    // input beat. It must start on its own first beat and run whole.
     load_case("layer_b");
     configure_layer(0);
-    run_short_layer(short_beats);
-    check_reg(ADDR_STATUS, WGT_VALID_ALL | 32'(1), 32'hFFFF_FFFF, "second layer");
+    fin_queued_ahead = 0;
+    start_layer(fout_count, 1'b0);
+    finish_layer();
+    note($sformatf("second layer: %0d cycles", layer_last_cycle - layer_first_cycle + 1));
   endtask
 
   task automatic test_stalls();
@@ -1335,6 +1428,7 @@ module bifpn_neck_tb;
       attempts++;
       arm_output_check(RACE_BEATS, 1'b1);
       taken_before = wgt_accepted;
+      note_start();
       fork
         reg_transfer(1'b1, ADDR_CTRL, 32'h1, unused, acked, ack_time);
         begin
@@ -1387,6 +1481,111 @@ module bifpn_neck_tb;
     pulse_core_reset(RESET_NS);
     wait_weights_sent();
     check_reg(ADDR_STATUS, 32'(1) << CFG_LOST, ~(32'(1) << ERR_WGT), "after the layer started against a block");
+  endtask
+
+  // CFG_LOST after a core reset that meets a STATUS write
+  // The reset sets CFG_LOST. A write raised before the reset ended may still be
+  // carried out after it, but it must leave CFG_LOST set. A write raised ten
+  // clk_reg edges after the release must clear it, so that a CFG_LOST which
+  // never clears cannot pass.
+  bit reg_req_rose_in_reset = 1'b0;
+  int reg_req_rise_edge = 0;
+
+  always @(posedge reg_req) begin
+    reg_req_rose_in_reset = !rst_core_n;
+    reg_req_rise_edge = reg_edges_after_release;
+  end
+
+  task automatic check_cfg_lost(input string what);
+    check_reg(ADDR_STATUS, 32'(1) << CFG_LOST, 32'hFFFF_FFFF, what);
+    check_reg(ADDR_SCALE, 32'h0, 32'hFFFF_FFFF, what);
+    while (reg_edges_after_release < 10)
+      @(posedge clk_reg);
+    reg_write(ADDR_STATUS, 32'(1) << CFG_LOST);
+    check_reg(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, {what, ", then a write raised after the reset"});
+  endtask
+
+  task automatic status_write_across_reset();
+    logic [31:0] clear_value;
+    logic [31:0] unused;
+    bit          acked;
+    realtime     ack_time;
+    realtime     reset_time;
+    int          acked_before;
+
+    reg_random_gaps = 1'b0;
+    reg_write(ADDR_STATUS, STATUS_W1C);
+
+    // Reset at each clk_core cycle from the edge that raises reg_req, with both
+    // write values at each position
+    acked_before = 0;
+    for (int step = 0; step < 64; step++) begin
+      clear_value = step[0] ? 32'(1) << CFG_LOST : STATUS_W1C;
+      reg_write(ADDR_SCALE, (random_word() & SCALE_MASK) | 32'h1);
+      reset_time = 0.0;
+      fork
+        reg_transfer(1'b1, ADDR_STATUS, clear_value, unused, acked, ack_time);
+        begin
+          wait (reg_req === 1'b1);
+          #(real'(step / 2) * core_period_ns);
+          reset_time = $realtime;
+          pulse_core_reset(RESET_NS);
+        end
+      join
+      if (!acked)
+        report_error($sformatf("STATUS write of %h lost across a core reset", clear_value));
+      else if (ack_time < reset_time)
+        acked_before++;
+      check_cfg_lost($sformatf("STATUS write of %h, core reset %0d clk_core cycles after reg_req rose", clear_value,
+                               step / 2));
+    end
+    note($sformatf("STATUS write against a core reset: %0d of 64 acknowledged before the reset", acked_before));
+    if (acked_before == 0 || acked_before == 64)
+      report_error("core reset positions do not span the STATUS write");
+
+    // Request raised at each clk_reg edge while rst_core_n is low
+    for (int step = 0; step < 10; step++) begin
+      clear_value = step[0] ? 32'(1) << CFG_LOST : STATUS_W1C;
+      reg_write(ADDR_SCALE, (random_word() & SCALE_MASK) | 32'h1);
+      fork
+        pulse_core_reset(RESET_NS);
+        begin
+          wait (rst_core_n === 1'b0);
+          repeat (step / 2)
+            @(posedge clk_reg);
+          reg_transfer(1'b1, ADDR_STATUS, clear_value, unused, acked, ack_time);
+        end
+      join
+      if (!acked || !reg_req_rose_in_reset)
+        report_error($sformatf("STATUS write %0d not raised and acknowledged in a core reset", step));
+      check_cfg_lost($sformatf("STATUS write of %h raised at clk_reg edge %0d of a core reset", clear_value,
+                               step / 2 + 1));
+    end
+
+    // Request raised 5 ns after the first or second clk_reg edge after the
+    // release. It is high at the third edge, while the flag is still set, so it
+    // is stale. Raising it between edges keeps the edge that samples it fixed.
+    for (int step = 0; step < 4; step++) begin
+      clear_value = step[0] ? 32'(1) << CFG_LOST : STATUS_W1C;
+      reg_write(ADDR_SCALE, (random_word() & SCALE_MASK) | 32'h1);
+      fork
+        pulse_core_reset(RESET_NS);
+        begin
+          wait (rst_core_n === 1'b0);
+          wait (rst_core_n === 1'b1);
+          repeat (step / 2)
+            @(posedge clk_reg);
+          reg_raise_delay_ns = 5.0;
+          reg_transfer(1'b1, ADDR_STATUS, clear_value, unused, acked, ack_time);
+          reg_raise_delay_ns = 0.0;
+        end
+      join
+      if (!acked || reg_req_rose_in_reset || reg_req_rise_edge > 2)
+        report_error($sformatf("STATUS write %0d not raised and acknowledged after a core reset", step));
+      check_cfg_lost($sformatf("STATUS write of %h raised 5 ns after clk_reg edge %0d after a core reset", clear_value,
+                               step / 2 + 1));
+    end
+    reg_random_gaps = 1'b1;
   endtask
 
   task automatic test_reset_core();
@@ -1504,6 +1703,8 @@ module bifpn_neck_tb;
     join
     reg_random_gaps = 1'b1;
     check_reg(ADDR_SCALE + 8'd3, data, 32'hFFFF_FFFF, "write in the first cycle after a core reset");
+
+    status_write_across_reset();
 
     // Reset in mid-layer, with the DMA holding old beats across it
     wgt_gap_percent = 0;

@@ -8,6 +8,9 @@ module tb_register_port;
   localparam time INPUT_DELAY = 8000;
   localparam time RESET_LENGTH = 100000;
   localparam time ACK_TIMEOUT = 2000000;
+  localparam time CLEAR_DELAY = 100000;
+  localparam time QUIET_TIME = 200000;
+  localparam time RUN_TIMEOUT = 64'd5_000_000_000;
 
   localparam logic [7:0] ADDR_CTRL = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h01;
@@ -41,6 +44,7 @@ module tb_register_port;
   logic        xfer_wr;
   logic [7:0]  xfer_addr;
   logic [31:0] xfer_wdata;
+  logic        xfer_stale;
   logic [31:0] xfer_rdata;
 
   logic             start;
@@ -56,8 +60,18 @@ module tb_register_port;
   int start_pulses = 0;
   int reg_reset_old = 0;
   int reg_reset_new = 0;
-  int core_reset_before_ack = 0;
-  int core_reset_after_ack = 0;
+  int reg_reset_cleared = 0;
+  int reg_reset_kept = 0;
+  int scale_outcomes [4] = '{0, 0, 0, 0};
+  int status_outcomes [4] = '{0, 0, 0, 0};
+  int window_acks [4] = '{0, 0, 0, 0};
+  int latency_count [16] = '{default: 0};
+
+  // Where an acknowledge fell against a core reset
+  localparam int ACK_BEFORE_RESET = 0;
+  localparam int ACK_SAME_STEP = 1;
+  localparam int ACK_IN_RESET = 2;
+  localparam int ACK_AFTER_RESET = 3;
 
   // Clocks with a random phase between them
   initial begin
@@ -100,6 +114,7 @@ module tb_register_port;
     .xfer_wr    (xfer_wr),
     .xfer_addr  (xfer_addr),
     .xfer_wdata (xfer_wdata),
+    .xfer_stale (xfer_stale),
     .xfer_rdata (xfer_rdata)
   );
 
@@ -112,6 +127,7 @@ module tb_register_port;
     .xfer_wr    (xfer_wr),
     .xfer_addr  (xfer_addr),
     .xfer_wdata (xfer_wdata),
+    .xfer_stale (xfer_stale),
     .xfer_rdata (xfer_rdata),
     .start      (start),
     .busy       (busy),
@@ -167,7 +183,7 @@ module tb_register_port;
     end
   end
 
-  // reg_ack is low while the register port is in reset, and never rises during a core reset.
+  // reg_ack is low while the register port is in reset
   time ack_rise_time = 0;
 
   always @(negedge clk_reg) begin
@@ -179,8 +195,82 @@ module tb_register_port;
 
   always @(posedge reg_ack) begin
     ack_rise_time = $time;
-    if (!rst_core_n) begin
-      fail("reg_ack rose during rst_core_n");
+  end
+
+  always @(negedge reg_ack) begin
+    if (reg_req && rst_reg_n) begin
+      fail("reg_ack fell while reg_req was high");
+    end
+  end
+
+  // Handshake against a core reset
+  // reg_ack may rise at the first three clk_reg edges after rst_core_n falls, for
+  // an access that the core carried out before the reset. From the fourth edge
+  // after the fall until the fifth after the rise it must not rise, and xfer_req
+  // must be low from the fourth edge after the fall until the fourth after the
+  // rise, because the flag is set from the second or third edge of the reset
+  // until four or five edges after its release. An edge in the same time step
+  // as the reset change counts as the first one after it, because the
+  // synchronizer may sample the new level there.
+  time  core_fall_time = 0;
+  time  core_rise_time = 0;
+  logic core_reset_seen = 1'b0;
+  time  reset_release_time = 0;
+
+  always @(negedge rst_core_n) begin
+    core_fall_time = $time;
+    core_reset_seen = 1'b1;
+  end
+
+  always @(posedge rst_core_n) begin
+    core_rise_time = $time;
+  end
+
+  always @(posedge rst_core_n or posedge rst_reg_n) begin
+    reset_release_time = $time;
+  end
+
+  function automatic int edges_after(input time event_time, input time edge_time);
+    return int'((edge_time - event_time) / REG_PERIOD) + 1;
+  endfunction
+
+  always @(posedge clk_reg) begin
+    logic ack_before;
+    time  edge_time;
+    logic low_at_edge;
+    int   fall_edges;
+    int   rise_edges;
+
+    ack_before = reg_ack;
+    edge_time = $time;
+    #1;
+    if (core_reset_seen && (core_fall_time <= edge_time)) begin
+      fall_edges = edges_after(core_fall_time, edge_time);
+      low_at_edge = (core_rise_time <= core_fall_time) || (core_rise_time > edge_time);
+      rise_edges = low_at_edge ? 0 : edges_after(core_rise_time, edge_time);
+      if (reg_ack && !ack_before) begin
+        if (low_at_edge && (fall_edges <= 3)) begin
+          window_acks[fall_edges]++;
+        end else if (low_at_edge) begin
+          fail($sformatf("reg_ack rose at clk_reg edge %0d after rst_core_n fell", fall_edges));
+        end else if (rise_edges <= 5) begin
+          fail($sformatf("reg_ack rose at clk_reg edge %0d after rst_core_n rose", rise_edges));
+        end
+      end
+      if (xfer_req && low_at_edge && (fall_edges >= 4)) begin
+        fail($sformatf("xfer_req high after clk_reg edge %0d after rst_core_n fell", fall_edges));
+      end else if (xfer_req && !low_at_edge && (rise_edges <= 4)) begin
+        fail($sformatf("xfer_req high after clk_reg edge %0d after rst_core_n rose", rise_edges));
+      end
+    end
+  end
+
+  // STATUS writes carried out by the core
+  int status_writes = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_n && u_ctrl_regs.access && xfer_wr && (xfer_addr == ADDR_STATUS)) begin
+      status_writes++;
     end
   end
 
@@ -202,8 +292,11 @@ module tb_register_port;
   end
 
   // Host side
+  time request_edge_time = 0;
+
   task automatic host_request(input logic write, input logic [7:0] address, input logic [31:0] data);
     @(posedge clk_reg);
+    request_edge_time = $time;
     #(INPUT_DELAY);
     reg_wr = write;
     reg_addr = address;
@@ -238,10 +331,21 @@ module tb_register_port;
   task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata);
     logic timed_out;
+    logic normal;
+    int   latency;
+
     host_request(write, address, wdata);
+    normal = rst_core_n && rst_reg_n && (request_edge_time >= reset_release_time + QUIET_TIME);
     host_wait_ack(rdata, timed_out);
     if (timed_out) begin
       fail($sformatf("no acknowledge for address %02h", address));
+    end else if (normal) begin
+      // Latency of a transfer well clear of both resets
+      latency = int'((ack_rise_time - request_edge_time) / REG_PERIOD);
+      latency_count[(latency > 15) ? 15 : latency]++;
+      if ((latency < 7) || (latency > 9)) begin
+        fail($sformatf("reg_ack rose %0d clk_reg edges after reg_req", latency));
+      end
     end
     host_release();
   endtask
@@ -275,6 +379,19 @@ module tb_register_port;
     @(negedge clk_core);
     #1;
     signal = 1'b1;
+  endtask
+
+  function automatic logic [31:0] status_value(input logic cfg_lost);
+    return {6'd0, wgt_valid, 16'd0} | (32'(cfg_lost) << BIT_CFG_LOST);
+  endfunction
+
+  // A STATUS write raised 100 ns or more after rst_core_n rises must clear CFG_LOST.
+  task automatic clear_cfg_lost(input time release_time, input string what);
+    if ($time < release_time + CLEAR_DELAY) begin
+      #(release_time + CLEAR_DELAY - $time);
+    end
+    reg_write(ADDR_STATUS, 32'h0000_0004);
+    expect_read(ADDR_STATUS, status_value(1'b0), what);
   endtask
 
   // Model of the scale registers
@@ -334,17 +451,19 @@ module tb_register_port;
     check_scale_model("after rst_reg_n");
   endtask
 
-  // Reset of the core alone during a SCALE write; the request is held throughout
-  task automatic core_reset_during_write(input time delay);
-    int          index;
-    logic [20:0] value;
+  // Reset of the core alone during a write; the request is held throughout
+  task automatic core_reset_during_write(input logic [7:0] address, input logic [31:0] value,
+                                         input time delay, output int outcome);
     logic [31:0] data;
     logic        timed_out;
+    logic        select_scale;
+    int          index;
     time         reset_time;
+    time         release_time;
 
-    index = $urandom_range(0, 7);
-    value = 21'($urandom()) | 21'd1;
-    host_request(1'b1, ADDR_SCALE + 8'(index), {11'd0, value});
+    select_scale = (address >= ADDR_SCALE) && (address < ADDR_SCALE + 8'd8);
+    index = int'(address[2:0]);
+    host_request(1'b1, address, value);
     fork
       begin
         #(delay);
@@ -352,6 +471,7 @@ module tb_register_port;
         rst_core_n = 1'b0;
         #(RESET_LENGTH);
         rst_core_n = 1'b1;
+        release_time = $time;
       end
       begin
         host_wait_ack(data, timed_out);
@@ -361,35 +481,50 @@ module tb_register_port;
       fail("no acknowledge after a core reset");
     end
     host_release();
+
+    // An acknowledge taken in the first edges of the reset is for a write that
+    // the core carried out before it, so the reset has cleared that write.
     scale_model = '0;
-    if (ack_rise_time > reset_time) begin
-      // Acknowledged after the reset: the write must have been carried out then.
-      scale_model[index] = value;
-      core_reset_before_ack++;
+    if (ack_rise_time < reset_time) begin
+      outcome = ACK_BEFORE_RESET;
     end else if (ack_rise_time == reset_time) begin
-      // Both in one time step: either outcome is whole.
-      reg_read(ADDR_SCALE + 8'(index), data);
-      scale_model[index] = data[20:0];
-      if ((data[20:0] != value) && (data[20:0] != 21'd0)) begin
-        fail($sformatf("SCALE[%0d] = %06h after a core reset", index, data[20:0]));
+      outcome = ACK_SAME_STEP;
+      if (select_scale) begin
+        reg_read(address, data);
+        scale_model[index] = data[20:0];
+        if ((data[20:0] != value[20:0]) && (data[20:0] != 21'd0)) begin
+          fail($sformatf("SCALE[%0d] = %06h after a core reset", index, data[20:0]));
+        end
       end
+    end else if (ack_rise_time <= release_time) begin
+      outcome = ACK_IN_RESET;
     end else begin
-      core_reset_after_ack++;
+      outcome = ACK_AFTER_RESET;
+      if (select_scale) begin
+        scale_model[index] = value[20:0];
+      end
     end
-    check_scale_model("after rst_core_n");
-    expect_status_bit(BIT_CFG_LOST, 1'b1, "CFG_LOST after rst_core_n");
-    reg_write(ADDR_STATUS, 32'h0000_0004);
+    if (select_scale) begin
+      check_scale_model("after rst_core_n");
+    end
+
+    // The write was raised before the reset ended, so it leaves CFG_LOST set.
+    expect_read(ADDR_STATUS, status_value(1'b1),
+                $sformatf("STATUS after rst_core_n during a write of %08h to %02h", value, address));
+    clear_cfg_lost(release_time, "STATUS after clearing CFG_LOST behind a core reset");
   endtask
 
   // A write that starts in the first clk_reg cycle after a core reset ends
   task automatic access_after_core_reset;
     int          index;
     logic [20:0] value;
+    time         release_time;
     index = $urandom_range(0, 7);
     value = 21'($urandom());
     rst_core_n = 1'b0;
     #(RESET_LENGTH);
     rst_core_n = 1'b1;
+    release_time = $time;
     scale_model = '0;
     #(INPUT_DELAY);
     reg_wr = 1'b1;
@@ -407,13 +542,117 @@ module tb_register_port;
     host_release();
     scale_model[index] = value;
     check_scale_model("request right after rst_core_n");
-    reg_write(ADDR_STATUS, 32'h0000_0004);
+    clear_cfg_lost(release_time, "STATUS after clearing CFG_LOST behind a request right after rst_core_n");
+  endtask
+
+  // A STATUS write raised while rst_core_n is low is carried out after the
+  // reset and leaves CFG_LOST set.
+  task automatic status_write_during_core_reset(input logic [31:0] value, input time offset);
+    logic [31:0] data;
+    logic        timed_out;
+    time         release_time;
+
+    #($urandom_range(0, REG_PERIOD - 1));
+    rst_core_n = 1'b0;
+    fork
+      begin
+        #(RESET_LENGTH);
+        rst_core_n = 1'b1;
+        release_time = $time;
+      end
+      begin
+        #(offset);
+        reg_wr = 1'b1;
+        reg_addr = ADDR_STATUS;
+        reg_wdata = value;
+        reg_req = 1'b1;
+        host_wait_ack(data, timed_out);
+      end
+    join
+    if (timed_out) begin
+      fail("no acknowledge for a STATUS write raised during a core reset");
+    end
+    host_release();
+    expect_read(ADDR_STATUS, status_value(1'b1),
+                $sformatf("STATUS after a write of %08h raised %0d ps into rst_core_n", value, offset));
+    clear_cfg_lost(release_time, "STATUS after clearing CFG_LOST behind a write raised during rst_core_n");
+  endtask
+
+  // A STATUS write raised 100 ns or more after rst_core_n rises, at any phase of clk_reg
+  task automatic status_write_after_core_reset(input time extra);
+    logic [31:0] data;
+    logic        timed_out;
+
+    #($urandom_range(0, REG_PERIOD - 1));
+    rst_core_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_core_n = 1'b1;
+    #(CLEAR_DELAY + extra);
+    reg_wr = 1'b1;
+    reg_addr = ADDR_STATUS;
+    reg_wdata = 32'h0000_0004;
+    reg_req = 1'b1;
+    host_wait_ack(data, timed_out);
+    if (timed_out) begin
+      fail("no acknowledge for a STATUS write after a core reset");
+    end
+    host_release();
+    expect_read(ADDR_STATUS, status_value(1'b0),
+                $sformatf("STATUS after a write raised %0d ps after rst_core_n rose", CLEAR_DELAY + extra));
+  endtask
+
+  // A STATUS write held through rst_reg_n
+  // Only an access that the core carried out before rst_reg_n ended can clear
+  // CFG_LOST. The request is served once more after the release, marked stale.
+  task automatic reg_reset_during_status_write(input time delay);
+    logic [31:0] data;
+    logic        timed_out;
+    int          writes_before;
+    int          writes_during;
+    int          writes_after;
+    time         release_time;
+
+    #($urandom_range(0, REG_PERIOD - 1));
+    rst_core_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_core_n = 1'b1;
+    release_time = $time;
+    #(CLEAR_DELAY);
+    expect_read(ADDR_STATUS, status_value(1'b1), "STATUS after rst_core_n");
+    writes_before = status_writes;
+
+    host_request(1'b1, ADDR_STATUS, 32'h0000_0004);
+    #(delay);
+    rst_reg_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_reg_n = 1'b1;
+    writes_during = status_writes - writes_before;
+    host_wait_ack(data, timed_out);
+    if (timed_out) begin
+      fail("no acknowledge for a STATUS write held through rst_reg_n");
+    end
+    host_release();
+    writes_after = status_writes - writes_before - writes_during;
+    if (writes_after != 1) begin
+      fail($sformatf("STATUS write held through rst_reg_n carried out %0d times after it", writes_after));
+    end
+    if (writes_during == 0) begin
+      reg_reset_kept++;
+    end else begin
+      reg_reset_cleared++;
+    end
+    expect_read(ADDR_STATUS, status_value(writes_during == 0),
+                $sformatf("STATUS after rst_reg_n %0d ps into a STATUS write, %0d accesses before its end",
+                          delay, writes_during));
+    clear_cfg_lost(release_time, "STATUS after clearing CFG_LOST behind rst_reg_n");
   endtask
 
   initial begin
     logic [31:0] data;
     int          index;
     int          expected_pulses;
+    int          outcome;
+    string       latencies;
 
     reset_both();
 
@@ -509,12 +748,43 @@ module tb_register_port;
 
     // Core reset alone, at every phase of a write
     for (int step = 0; step < 40; step++) begin
-      core_reset_during_write(time'($urandom_range(0, 400000)));
+      index = $urandom_range(0, 7);
+      core_reset_during_write(ADDR_SCALE + 8'(index), {11'd0, 21'($urandom()) | 21'd1},
+                              time'($urandom_range(0, 400000)), outcome);
+      scale_outcomes[outcome]++;
       wgt_valid = 10'h3FF;
     end
 
     for (int step = 0; step < 10; step++) begin
       access_after_core_reset();
+    end
+
+    // Core reset at every phase of a STATUS write, which must leave CFG_LOST set
+    for (int step = 0; step < 100; step++) begin
+      core_reset_during_write(ADDR_STATUS, 32'h0000_007E, time'(step * 3000 + $urandom_range(0, 2999)),
+                              outcome);
+      status_outcomes[outcome]++;
+      core_reset_during_write(ADDR_STATUS, 32'h0000_0004, time'(step * 3000 + $urandom_range(0, 2999)),
+                              outcome);
+      status_outcomes[outcome]++;
+    end
+
+    // STATUS writes raised during a core reset, some in its last cycle
+    for (int step = 0; step < 40; step++) begin
+      status_write_during_core_reset((step % 2 == 0) ? 32'h0000_0004 : 32'h0000_007E,
+                                     time'((step < 20) ? $urandom_range(1, RESET_LENGTH - 1)
+                                                       : $urandom_range(RESET_LENGTH - REG_PERIOD,
+                                                                        RESET_LENGTH - 1)));
+    end
+
+    // STATUS writes raised 100 ns or more after a core reset
+    for (int step = 0; step < 40; step++) begin
+      status_write_after_core_reset(time'((step < 20) ? 0 : $urandom_range(0, 2 * REG_PERIOD)));
+    end
+
+    // rst_reg_n at every phase of a STATUS write held through it
+    for (int step = 0; step < 40; step++) begin
+      reg_reset_during_status_write(time'($urandom_range(0, 200000)));
     end
 
     // Both resets together from the current state
@@ -525,10 +795,27 @@ module tb_register_port;
     // Each outcome must have been reached, or the phases were not covered.
     $display("rst_reg_n during a write: %0d kept the old value, %0d took the new one",
              reg_reset_old, reg_reset_new);
-    $display("rst_core_n during a write: %0d before the acknowledge, %0d after it",
-             core_reset_before_ack, core_reset_after_ack);
-    if ((reg_reset_old == 0) || (reg_reset_new == 0) || (core_reset_before_ack == 0)
-        || (core_reset_after_ack == 0)) begin
+    $display("rst_core_n during a SCALE write, acknowledged before/in/after it/same step: %0d/%0d/%0d/%0d",
+             scale_outcomes[ACK_BEFORE_RESET], scale_outcomes[ACK_IN_RESET],
+             scale_outcomes[ACK_AFTER_RESET], scale_outcomes[ACK_SAME_STEP]);
+    $display("rst_core_n during a STATUS write, acknowledged before/in/after it/same step: %0d/%0d/%0d/%0d",
+             status_outcomes[ACK_BEFORE_RESET], status_outcomes[ACK_IN_RESET],
+             status_outcomes[ACK_AFTER_RESET], status_outcomes[ACK_SAME_STEP]);
+    $display("reg_ack rose at clk_reg edge 1, 2, 3 after rst_core_n fell: %0d, %0d, %0d",
+             window_acks[1], window_acks[2], window_acks[3]);
+    $display("STATUS write held through rst_reg_n: %0d cleared CFG_LOST before it, %0d left it set",
+             reg_reset_cleared, reg_reset_kept);
+    latencies = "";
+    for (int edges = 0; edges < 16; edges++) begin
+      if (latency_count[edges] != 0) begin
+        latencies = {latencies, $sformatf(" %0d edges: %0d,", edges, latency_count[edges])};
+      end
+    end
+    $display("reg_req to reg_ack in transfers clear of resets:%s", latencies);
+    if ((reg_reset_old == 0) || (reg_reset_new == 0) || (scale_outcomes[ACK_BEFORE_RESET] == 0)
+        || (scale_outcomes[ACK_AFTER_RESET] == 0) || (status_outcomes[ACK_BEFORE_RESET] == 0)
+        || (status_outcomes[ACK_IN_RESET] == 0) || (status_outcomes[ACK_AFTER_RESET] == 0)
+        || (reg_reset_cleared == 0) || (reg_reset_kept == 0)) begin
       fail("a reset phase was not reached");
     end
 
@@ -541,7 +828,7 @@ module tb_register_port;
   end
 
   initial begin
-    #(1000000000);
+    #(RUN_TIMEOUT);
     $fatal(1, "tb_register_port: timeout");
   end
 
