@@ -17,11 +17,15 @@ signal              from         function
 ``xfer_wr``         reg_bank     held write flag, no reset
 ``xfer_addr[7:0]``  reg_bank     held address, no reset
 ``xfer_wdata``      reg_bank     held write data (32 bits), no reset
+``xfer_stale``      reg_bank     held flag of a request from before a core reset, no reset
 ``xfer_ack``        ctrl_regs    level acknowledge, synchronized in reg_bank
 ``xfer_rdata``      ctrl_regs    read data captured at the access, no reset
 ==================  ===========  =======================================================
 
 Only ``xfer_req``, ``xfer_ack`` and the two resets pass through synchronizers.
+Each reset is also sampled as a level in the other clock, ``rst_core_n`` by
+``u_reg_bank.u_sync_core_reset`` and ``rst_reg_n`` by
+``u_ctrl_regs.u_sync_reg_reset``, and reaches nothing else there.
 The held fields are loaded only while both sides are idle, and the core reads
 them at least two ``clk_core`` edges after they were loaded. ``xfer_rdata`` is
 loaded in the access cycle and read by ``reg_bank`` at least one ``clk_reg``
@@ -43,16 +47,19 @@ A normal transfer goes like this, counted in edges of each clock:
    cycle it carries out the access (write or read, with the refusal rules of
    ``interface.rst``), captures the read value in ``xfer_rdata`` and raises
    ``xfer_ack``.
-4. ``reg_bank`` sees the acknowledge two or three ``clk_reg`` edges later,
-   copies ``xfer_rdata`` into ``reg_rdata`` and raises ``reg_ack``.
+4. ``reg_bank`` sees the acknowledge four or five ``clk_reg`` edges later,
+   through its synchronizer and two delay stages, copies ``xfer_rdata`` into
+   ``reg_rdata`` and raises ``reg_ack``. The delay stages are explained under
+   Resets.
 5. The host lowers ``reg_req``. ``reg_bank`` lowers ``xfer_req``, the core
    lowers ``xfer_ack``, and ``reg_bank`` lowers ``reg_ack`` once it sees the
    acknowledge fall.
 
 From the ``clk_reg`` edge at which the host raises ``reg_req``, ``reg_ack``
-rises five or six ``clk_reg`` edges later in the unit bench (100 to 120 ns at
-50 MHz), and seven at most when a synchronizer settles late. With a host that
-answers in the next cycle the whole four-phase cycle takes 220 to 260 ns.
+rises seven or eight ``clk_reg`` edges later (140 to 160 ns at 50 MHz; 46% and
+54% of 23,515 transfers in the unit bench), and nine at most when a
+synchronizer settles late. With a host that answers in
+the next cycle the whole four-phase cycle takes about 300 to 340 ns.
 
 ``reg_bank`` keeps its state in the two output registers, ``{xfer_req, reg_ack}``:
 
@@ -60,8 +67,8 @@ answers in the next cycle the whole four-phase cycle takes 220 to 260 ns.
 state         xfer_req  reg_ack  leaves when
 ============  ========  =======  ====================================================
 idle          0         0        ``reg_req`` seen, acknowledge low, core out of reset
-request       1         0        acknowledge seen and core out of reset
-acknowledge   1         1        ``reg_req`` low, or a core reset began
+request       1         0        acknowledge seen and core out of reset, or a core reset seen
+acknowledge   1         1        ``reg_req`` low, or a core reset seen
 release       0         1        acknowledge low and ``reg_req`` low
 ============  ========  =======  ====================================================
 
@@ -81,30 +88,52 @@ reset                  effect
                        ``xfer_ack`` but never a configuration register. A write that the
                        core had already seen is carried out whole, otherwise not at all.
 ``rst_core_n`` alone   Every core register is cleared, ``CFG_LOST`` is set and
-                       ``WGT_VALID`` is cleared. A flag in ``clk_reg`` is set at once and
-                       stays set until two ``clk_reg`` edges after the synchronized
+                       ``WGT_VALID`` is cleared. ``reg_bank`` samples ``rst_core_n``
+                       through a ``sync_bit``, and a flag is set from the second or third
+                       ``clk_reg`` edge after the fall until two edges after the sampled
                        release. While it is set ``reg_bank`` neither starts nor
                        acknowledges a transfer. A pending request is carried out once the
                        flag clears.
-both                   Both sides start idle. The first request after the later release is
-                       served normally.
+both                   Both sides start idle. The flag is also set after ``rst_reg_n``
+                       until ``rst_core_n`` has been sampled high. The first request after
+                       the later release is served normally.
 =====================  ===================================================================
 
-Two cases need care. First, if the core reset comes after the core has
-acknowledged but before ``reg_bank`` has seen it, the flag holds off
-``reg_ack``, and the write is carried out again after the reset, so the host
-never gets an acknowledge for a write that the reset wiped. Second, if the
-core reset comes after ``reg_ack`` is already high, ``reg_bank`` drops
-``xfer_req`` at the next edge while keeping ``reg_ack`` high until the host
-lowers ``reg_req``. Otherwise the core would see the old request again after
-its reset and repeat a write that the host already counts as done, before the
-reset.
+The flag drops ``xfer_req`` while the core is still in reset. If the core
+had not yet been seen to acknowledge, ``reg_bank`` goes back to idle and
+starts the transfer again once the flag clears, so the write is carried out
+after the reset. If ``reg_ack`` is already high, it stays high until the host
+lowers ``reg_req``, and the core does not see the old request again, because
+the host already counts that write as done. An acknowledge that reaches
+``reg_bank`` before the flag, in the first two or three ``clk_reg`` edges of
+the reset, is for an access that the core carried out before the reset, and
+it is taken. The reset then clears what that write set, and ``CFG_LOST``
+tells the host so. The acknowledge passes two delay stages after its
+synchronizer, so one that was still in the synchronizer when the reset began
+reaches the handshake no earlier than the flag, which then holds it off.
+Only an acknowledge that had left the synchronizer before the reset can be
+taken, at the first three ``clk_reg`` edges of the reset at most.
 
-The flag is a small counter in ``clk_reg`` with ``rst_core_n`` on its
-asynchronous reset. It counts down only after a ``sync_bit`` of ``rst_core_n``
-has risen, so the asynchronous release cannot upset it. It stays set until at
-least four ``clk_reg`` edges after the reset began, which is later than any
-acknowledge from before the reset can leave the acknowledge synchronizer.
+A request that is high at a ``clk_reg`` edge while the flag is set is marked
+stale until the host lowers ``reg_req``, and the mark goes to the core with
+the held fields. The core carries out a stale write but does not let it clear
+``CFG_LOST``, because the host raised it before it could know of the reset.
+After a core reset ``CFG_LOST`` therefore reads 1 until a STATUS write clears
+it. A write raised 100 ns or more after ``rst_core_n`` rises always can, and
+one raised earlier may be stale. Since the flag is also
+set after ``rst_reg_n``, a request held through a reset of the register port
+is stale too.
+
+The flag is built only from sampled signals, so every register that it steers
+(``xfer_req``, ``reg_ack``, the held fields and ``reg_rdata``) sees the same
+value at a ``clk_reg`` edge, and ``rst_core_n`` reaches no register of
+``clk_reg`` but the first stage of ``u_sync_core_reset``. The flag rises at
+most three ``clk_reg`` edges (60 ns) after the reset begins and acts at the
+fourth at the latest, so a reset of the minimum length below is still on
+when it does.
+Two edges after the sampled release the core's acknowledge has been low
+through the whole reset, so no acknowledge from before it can still be in the
+acknowledge synchronizer.
 
 Minimum reset length
 --------------------
@@ -120,7 +149,7 @@ the receiving side move its state.
 ==================  ===================================================  ======================
 reset               longest chain                                        time
 ==================  ===================================================  ======================
-``rst_core_n``      ``xfer_ack`` falls, ``reg_bank`` sees it and moves   4 x 20 ns = 80 ns
+``rst_core_n``      ``reg_bank`` samples the reset and moves             4 x 20 ns = 80 ns
 ``rst_reg_n``       ``xfer_req`` falls, the core sees it and clears      4 x 7.692 ns = 31 ns
 ==================  ===================================================  ======================
 
@@ -166,8 +195,14 @@ bench                   checks
 ``tb_register_port``    reads, writes, W1C and set-wins-over-clear, refused writes while
                         busy, ``ERR_START``, 200 register-port resets and 40 core resets of
                         100 ns at random phases of a SCALE write (the register must hold
-                        the whole old or new value), a request in the first cycle after
-                        each reset, both resets together, with random clock phase
+                        the whole old or new value, and is cleared exactly when the
+                        acknowledge came before the flag), a request in the first cycle
+                        after each reset, both resets together, with random clock phase;
+                        the ``reg_ack`` window of a core reset; core resets in 100 phases
+                        of a STATUS write of 0x7E and of 0x04, STATUS writes raised during
+                        a core reset and held through ``rst_reg_n`` (``CFG_LOST`` stays
+                        set), and writes raised 100 ns after the release (it clears);
+                        ``reg_ack`` seven to nine edges after ``reg_req``
 ``tb_fin_rx``           first-beat rule, tag errors (one ``err_tag`` per bad beat), a full
                         FIFO with a slow consumer, leftover beats at ``START``, a core reset
                         in mid-layer

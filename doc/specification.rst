@@ -239,3 +239,21 @@ Changes after the freeze:
        clocks, which no memory mapping takes), and the slowest path at slow
        was the read pointer's decode into that multiplexer, -1.675 ns to
        ``fout_tdata`` (whole sign-off, runs/12).
+   * - ``fin_rx`` counts the beats that the layer still needs and keeps
+       ``fin_tready`` low once the beats it holds cover them, until the next
+       START.
+     - The workload run with the next layer's beats queued right behind the
+       last input row failed: the block took five of them, the first beat of
+       the next layer among them, and that layer never gave a result after
+       its START.
+   * - ``reg_bank`` samples ``rst_core_n`` through a synchronizer instead of a
+       flag that the reset set at once, drops ``xfer_req`` while the core is
+       in reset and marks a request from before the reset end as stale;
+       ``ctrl_regs`` does not let a stale write clear ``CFG_LOST``. With both
+       changes synthesis gives 120,854 cells, 18,620 flip-flops and
+       1.890 mm2, and the layer still takes 229,212 cycles.
+     - A STATUS write held across a core reset cleared the ``CFG_LOST`` that
+       the reset set (reset_core run, core reset at each ``clk_core`` cycle of
+       the write), and the crossings check listed ``rst_core_n`` reaching
+       ``u_reg_bank.core_hold`` and through it ``reg_ack``, the held fields
+       and ``reg_rdata``, which could load part of a transfer.

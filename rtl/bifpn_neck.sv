@@ -74,6 +74,7 @@ module bifpn_neck (
   logic        xfer_wr;
   logic [7:0]  xfer_addr;
   logic [31:0] xfer_wdata;
+  logic        xfer_stale;
   logic [31:0] xfer_rdata;
 
   logic              start;
@@ -100,6 +101,7 @@ module bifpn_neck (
     .xfer_wr    (xfer_wr),
     .xfer_addr  (xfer_addr),
     .xfer_wdata (xfer_wdata),
+    .xfer_stale (xfer_stale),
     .xfer_rdata (xfer_rdata)
   );
 
@@ -112,6 +114,7 @@ module bifpn_neck (
     .xfer_wr    (xfer_wr),
     .xfer_addr  (xfer_addr),
     .xfer_wdata (xfer_wdata),
+    .xfer_stale (xfer_stale),
     .xfer_rdata (xfer_rdata),
     .start      (start),
     .busy       (busy),

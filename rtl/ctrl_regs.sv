@@ -13,6 +13,7 @@ module ctrl_regs (
   input  logic             xfer_wr,
   input  logic [7:0]       xfer_addr,
   input  logic [31:0]      xfer_wdata,
+  input  logic             xfer_stale,
   output logic [31:0]      xfer_rdata,
 
   output logic             start,
@@ -96,7 +97,10 @@ module ctrl_regs (
   assign start_no_weights = start_write && !layer_running && !(&wgt_valid);
   assign start_accepted = start_write && !layer_running && (&wgt_valid);
   assign scale_accepted = write && select_scale && !layer_running;
-  assign status_clear = (write && (xfer_addr == ADDR_STATUS)) ? xfer_wdata[6:1] : 6'd0;
+  // A stale write was raised before a core reset ended, so it must not clear the
+  // CFG_LOST that this reset set.
+  assign status_clear = (write && (xfer_addr == ADDR_STATUS))
+                      ? {xfer_wdata[6:3], xfer_wdata[2] && !xfer_stale, xfer_wdata[1]} : 6'd0;
 
   // Layer control
   always_ff @(posedge clk or negedge rst_n) begin

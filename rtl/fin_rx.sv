@@ -2,7 +2,8 @@
 // After start we drop beats until one carries the first-beat flag, then keep
 // every beat. The head beat is offered to row_sched when its node and row
 // equal the expected ones, and dropped with an err_tag pulse when they do not.
-// fin_tready comes from a register and counts the beats still in flight.
+// fin_tready comes from a register and counts the beats still in flight
+// against the free entries and against the beats that the layer still needs.
 module fin_rx (
   input  logic        clk,
   input  logic        rst_n,
@@ -136,18 +137,41 @@ module fin_rx (
     end
   end
 
+  // Beats still needed
+  // The count goes down only for a beat that is used, so a beat dropped for its
+  // tag never shortens the layer. A layer's input is 54,400 beats, one for each
+  // pixel and channel group of the four P7_in rows, of P6_in, P5_in and P4_in
+  // twice and of P3_in once.
+  localparam logic [15:0] LAYER_BEATS = 16'd54400;
+
+  logic [15:0] beats_needed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beats_needed <= '0;
+    end else if (start) begin
+      beats_needed <= LAYER_BEATS;
+    end else if (in_valid && in_pop) begin
+      beats_needed <= beats_needed - 16'd1;
+    end
+  end
+
   // Ready
   // A beat can be in the port register and another one accepted at this edge,
-  // so both are counted against the free entries.
+  // so both are counted against the free entries. The head beat is counted too
+  // against the beats still needed, so that no beat is taken after the
+  // layer's last input beat until the next start.
   logic [POINTER_BITS:0] fifo_claimed;
+  logic [POINTER_BITS:0] beats_held;
 
   assign fifo_claimed = fifo_count + beat_valid + fin_tready;
+  assign beats_held = fifo_claimed + head_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fin_tready <= 1'b0;
     end else begin
-      fin_tready <= busy && (fifo_claimed < FIFO_FULL);
+      fin_tready <= busy && (fifo_claimed < FIFO_FULL) && (16'(beats_held) < beats_needed);
     end
   end
 

@@ -2,8 +2,9 @@
 // When the port is idle and a request arrives, we hold the write flag, address
 // and data in registers without reset and raise the level xfer_req. The core's
 // xfer_ack comes back through a synchronizer and raises reg_ack with the read
-// data; both sides then return to idle. A flag set by rst_core_n keeps the port
-// from starting or acknowledging a transfer until the core has left its reset.
+// data; both sides then return to idle. A core reset, seen through a
+// synchronizer of rst_core_n, ends a transfer the core has not acknowledged and
+// marks the request stale, so that its write cannot clear CFG_LOST.
 module reg_bank (
   input  logic        clk,
   input  logic        rst_n,
@@ -21,6 +22,7 @@ module reg_bank (
   output logic        xfer_wr,
   output logic [7:0]  xfer_addr,
   output logic [31:0] xfer_wdata,
+  output logic        xfer_stale,
   input  logic [31:0] xfer_rdata
 );
 
@@ -36,10 +38,14 @@ module reg_bank (
   end
 
   // Core reset flag
-  // The flag stays set two cycles past the synchronized release, so an
-  // acknowledge raised before the core reset has left the acknowledge
-  // synchronizer by then, whatever the length of the reset pulse.
-  logic       core_released;
+  // rst_core_n is sampled like any other foreign level, so the flag rises two
+  // or three edges after the reset begins, and every register that it steers
+  // sees the same value at an edge. The reset is at least 100 ns long, so the
+  // flag acts while the core is still in reset. It stays set for two edges
+  // past the synchronized release, by which time an acknowledge from before
+  // the reset has left the acknowledge synchronizer. After a reset of this
+  // side the flag is set too, until rst_core_n has been sampled high.
+  logic       core_running;
   logic [1:0] core_hold;
   logic       core_in_reset;
 
@@ -47,25 +53,46 @@ module reg_bank (
     .RESET_VALUE (1'b0)
   ) u_sync_core_reset (
     .clk   (clk),
-    .rst_n (rst_core_n),
-    .d     (1'b1),
-    .q     (core_released)
+    .rst_n (rst_n),
+    .d     (rst_core_n),
+    .q     (core_running)
   );
 
-  // rst_core_n is released at any phase of clk, which cannot upset core_hold,
-  // because it holds its reset value until core_released rises two edges later.
-  always_ff @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       core_hold <= 2'd2;
-    end else if (core_released && (core_hold != 2'd0)) begin
+    end else if (!core_running) begin
+      core_hold <= 2'd2;
+    end else if (core_hold != 2'd0) begin
       core_hold <= core_hold - 2'd1;
     end
   end
 
-  assign core_in_reset = (core_hold != 2'd0);
+  assign core_in_reset = !core_running || (core_hold != 2'd0);
+
+  // Stale request
+  // A request that is high at an edge while the flag is set stays stale until
+  // the host lowers it. Its write is still carried out, but it leaves CFG_LOST
+  // set.
+  logic stale;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale <= 1'b0;
+    end else if (!request) begin
+      stale <= 1'b0;
+    end else if (core_in_reset) begin
+      stale <= 1'b1;
+    end
+  end
 
   // Acknowledge synchronizer
-  logic ack_seen;
+  // Two stages after the synchronizer make the acknowledge slower than the
+  // core-reset flag, so an acknowledge that is still in the synchronizer when
+  // a core reset begins is held off.
+  logic       ack_sync;
+  logic [1:0] ack_delay;
+  logic       ack_seen;
 
   sync_bit #(
     .RESET_VALUE (1'b0)
@@ -73,14 +100,25 @@ module reg_bank (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (xfer_ack),
-    .q     (ack_seen)
+    .q     (ack_sync)
   );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_delay <= 2'b00;
+    end else begin
+      ack_delay <= {ack_delay[0], ack_sync};
+    end
+  end
+
+  assign ack_seen = ack_delay[1];
 
   // Handshake
   // The state is {xfer_req, reg_ack}: idle, request, acknowledge, release.
-  // A core reset after the acknowledge drops xfer_req at once, because the core
-  // would otherwise carry out the same write again once it leaves its reset.
-  // reg_ack then stays high until reg_req falls.
+  // The flag drops xfer_req while the core is still in reset. From request the
+  // port goes back to idle and starts the transfer again, marked stale, once
+  // the flag clears. From acknowledge it goes to release, because the host
+  // already counts that write as done.
   logic transfer_start;
   logic transfer_done;
 
@@ -94,7 +132,7 @@ module reg_bank (
     end else begin
       if (transfer_start) begin
         xfer_req <= 1'b1;
-      end else if (xfer_req && reg_ack && (!request || core_in_reset)) begin
+      end else if (xfer_req && (core_in_reset || (reg_ack && !request))) begin
         xfer_req <= 1'b0;
       end
 
@@ -114,6 +152,7 @@ module reg_bank (
       xfer_wr <= reg_wr;
       xfer_addr <= reg_addr;
       xfer_wdata <= reg_wdata;
+      xfer_stale <= stale;
     end
   end
 

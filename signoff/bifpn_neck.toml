@@ -142,23 +142,16 @@ reason = "four-phase request and acknowledge, each through a two-flop synchroniz
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_bank.xfer_wr", "u_reg_bank.xfer_addr", "u_reg_bank.xfer_wdata", "u_ctrl_regs.xfer_rdata"]
+from = ["u_reg_bank.xfer_wr", "u_reg_bank.xfer_addr", "u_reg_bank.xfer_wdata", "u_reg_bank.xfer_stale", "u_ctrl_regs.xfer_rdata"]
 modes = ["func", "mbist"]
 reason = "held from before the request until the acknowledge, and read only behind the synchronized request or acknowledge"
 
 # Resets
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-to = ["u_reg_bank.core_hold"]
-modes = ["func", "mbist"]
-reason = "the core reset clears the hold counter at once, and the counter counts down only after the synchronized release in u_reg_bank.u_sync_core_reset, so its own release needs no synchronizer"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func", "mbist"]
-reason = "asserted asynchronously, released through a two-flop synchronizer of each clock that they reset"
+reason = "asserted asynchronously and released through a two-flop synchronizer of each clock that they reset; in the other clock each is sampled as a level by a two-flop synchronizer (u_reg_bank.u_sync_core_reset, u_ctrl_regs.u_sync_reg_reset)"
 
 [[crossing]]
 scheme = "other"
