@@ -273,39 +273,58 @@ so it is cut to three cuts across (1.2 um). The straps are offset so that none
 of them lies over the last few microns of a row beside a macro halo or the
 keep-out, where a stack would not fit.
 
+Horizontal Metal5 straps join the TopMetal1 straps across the rows. They are
+1.36 um wide, with a VDD and a VSS strap every 20 rows (75.6 um), each in the
+middle of a row, 0.9 um clear of the rails' stacks. Metal5 is the highest
+signal layer and the rows are about 80% full, so the straps are kept few. Each
+blocks four tracks, and a pair takes 8 of every 180 Metal5 tracks (4.4%). A
+strap below 1.4 um wide needs only one cut in a via, which also fits where a
+strap ends 1.7 um under a TopMetal1 strap beside a macro.
+
 Over every SRAM a macro grid lays Metal5 straps (2.2 um, one pair every 40 um)
 across the upright Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), and
 joins them to TopMetal1. Over the macros only Metal5 is free for signals, so the
 Metal5 straps take 11% of it there.
 
-TopMetal2 carries horizontal VDD and VSS strap pairs, 20 um wide, every 250 um,
-joined to every TopMetal1 strap. One pair runs along the horizontal centre line
-(VDD 15 um below it, VSS 15 um above), and each supply enters there through five
-taps 0.5 mm apart, at x = 508, 1008, 1508, 2008 and 2508 um. These taps are the
-``[power]`` sources of ``signoff/bifpn_neck.toml``. TopMetal1 and TopMetal2
-carry no signals, so the grid uses them freely: in every 200 um window
-TopMetal1 covers 60% and TopMetal2 16%.
+Each supply enters at five TopMetal2 taps, 0.5 mm apart on the horizontal
+centre line, at x = 808, 1308, 1808, 2308 and 2808 um, VDD 15 um below the line
+and VSS 15 um above it. The row of taps stands 300 um east of the die's centre,
+so that the last tap is beside the east strip of the pointwise array. A tap is 120 x 20 um and lands on three TopMetal1
+straps of VDD or two of VSS. The taps are the ``[power]`` sources of
+``signoff/bifpn_neck.toml`` and the only TopMetal2 of the block, so the metal
+fill alone must bring TopMetal2 to its minimum density. TopMetal1 carries no
+signals, and the grid covers 60% of it in every 200 um window.
 
-The static drop was compared on the placed design with analyze_power_grid, fed
-at the ten taps, at the tool's default activity. The drops below are scaled
-from the analysis' own total power (0.55 to 0.57 W) to the 251.7 mW of the
-sign-off power run, so they are estimates. On the earlier grid the same
-analysis read 2.5 to 3.4 times the drop that sign-off found on a routed trial
-layout (2.73% on VDD, 2.58% on VSS), because the default activity weighs the
-pointwise array far more than the workload does.
+The static drop was estimated with analyze_power_grid on one trial placement
+of the current RTL, fed at the ten taps, at the tool's default activity and
+with the technology LEF's resistances. Both grids were laid on the same
+placement. The drops below are scaled from the analysis' own total power
+(0.70 W at the slow corner) to the 251.7 mW of the sign-off power run, so they
+are estimates. The same scale is applied to the worst current in the Metal1
+rails and in the rails' via stacks (Via1 to Via4), given against the
+technology LEF's limit by ``scripts/current_density.py``. The default activity
+weighs the pointwise array far more than the workload does. On a routed layout
+of the earlier grid sign-off found a drop of 0.32% and a worst current density
+of 23.3% (``runs/12``).
 
-========================  =============  =============  ============
-Grid                      VDD drop       VSS drop       Via1 to Via4
-========================  =============  =============  ============
-Earlier                   83 mV (6.9%)   107 mV (8.9%)  17% of limit
-Present                   24 mV (2.0%)   22 mV (1.8%)   58% of limit
-========================  =============  =============  ============
+=====================================  ============  ============  ============  ============
+Grid                                   VDD drop      VSS drop      Metal1        Via1 to Via4
+=====================================  ============  ============  ============  ============
+Earlier, TopMetal2 pairs every 250 um  26 mV (2.2%)  30 mV (2.5%)  154%          66%
+Taps at x = 508 to 2508 um             65 mV (5.4%)  54 mV (4.5%)  963%          318%
+Present, taps at x = 808 to 2808 um    21 mV (1.8%)  not read      217%          83%
+=====================================  ============  ============  ============  ============
 
-The earlier grid had TopMetal1 straps 6 um wide, one pair every 100 um, with
-stacks 14 cuts across, and one TopMetal2 pair. The Via1 to Via4 column gives
-the worst current per cut against the technology LEF's limit, at the same
-scaled power.
-
-The worst drop of the present grid lies in the pointwise array, east of
-x = 2500 um and 600 to 800 um from the centre line. A static drop within the
-1.6% limit at sign-off has not been shown yet.
+Without TopMetal2 straps, the supply spreads from the taps along TopMetal1 and
+across it only through Metal5. With the taps centred on the die, the worst
+drop therefore lay in the east strip, in the pointwise array 280 to 340 um
+east of the last tap. The strip is fed through the rows and core straps that cross the array
+band and the channels of the third column, and spreads the current over its
+377 um width in Metal5 alone. The worst currents lie where those channels meet
+the strip (x = 2600 to 2650 um), in the VDD rails and stacks and the Metal5
+straps there. West of x = 2600 um the drop estimate stayed below 21 mV. Moving
+the row of taps 300 um east, six strap pitches, puts the last tap beside the
+strip and brings the worst estimates down to the last row of the table (VSS
+was not read in that trial). The
+drop and current density of this grid at sign-off are the figures of the whole
+sign-off run on its routed layout, and have not been measured yet.

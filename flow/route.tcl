@@ -41,16 +41,23 @@ if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
   exit
 }
 
-# Repair on global-route parasitics, with 50 ps of hold margin for the extracted wires
+# Repair on global-route parasitics, with 50 ps of hold margin for the extracted wires.
+# Slew and load are left to the ECO round, which repairs them on extracted wires:
+# here repair_design buffered some 3,300 nets that it judged too near their limits
+# for what routing may add, its buffers legalized far into the full rows, and the
+# worst slack fell from +0.03 to -4.19 ns.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05
 detailed_placement
-global_route -end_incremental
+
+# The repaired design is routed globally again from the start, because an
+# incremental route that is left with overflow reroutes the nets around it and
+# can spread the overflow over the die.
+global_route -congestion_report_file $build_dir/reports/5_route.congestion.rpt -verbose \
+  {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
 repair_antennas sg13g2_antennanp -ratio_margin 30
 check_placement -verbose
 
