@@ -93,12 +93,18 @@ macro-pin-timing: $(FINAL_DEF)
 	  grep -E '^(PASS|FAIL|ERROR)' $(BUILD)/macro_pin_timing.$$mode.$$corner.log | grep -v 'macro pin timing'; \
 	done; done; exit $$status
 
-# Hand-off views: timing models at both corners; abstract, parasitics, netlist and constraints
+# Hand-off views: a timing model for each mode and corner, the constraints of each
+# mode; abstract, parasitics and netlist once. func goes first, since its sessions
+# write the extraction that the other modes read, and the folder is emptied
+# first, so that no mode reads the extraction of an earlier layout.
+VIEW_MODES ?= func shift capture
+
 views: $(FINAL_DEF) flow/views.tcl
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
-	done
+	rm -rf $(BUILD)/views
+	for mode in func $(filter-out func,$(VIEW_MODES)); do for corner in slow fast; do \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(BUILD)/views_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/views_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 
 # The whole sign-off on the final layout, then the project's own checks of it.
 # Every step runs, and the target fails if any of them failed.

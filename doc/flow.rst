@@ -39,7 +39,8 @@ target                   writes                                  what it does
                                                                  Activ fill
 ``final-timing``         ``build/flow/reports/6_final.timing``   extracted setup and hold of the final layout
 ``check-layout``         ``build/flow/check_layout.log``         decap, spare cells, utilization, keep-out
-``views``                ``build/flow/views/``                   Liberty at slow and fast, LEF, SPEF, netlist, SDC
+``views``                ``build/flow/views/``                   Liberty of each mode at slow and fast, SDC
+                                                                 of each mode, LEF, SPEF, netlist
 ``signoff``              ``build/signoff/bifpn_neck``            the whole sign-off and the own layout checks
 ``macro-pin-timing``     ``build/flow/macro_pin_timing.*.log``   setup and hold at the SRAM pins, on the
                                                                  parasitics of the whole sign-off run
@@ -127,6 +128,7 @@ variable           default                      use
                    then ``rtl/*.sv``
 ``SYNTH_NETLIST``  ``$(BUILD)/synth/...``       netlist that the floorplan reads
 ``REPORT_MODES``   ``func mbist``               modes of ``place-timing``
+``VIEW_MODES``     ``func shift capture``       modes of ``views`` (func is always made)
 =================  ===========================  ============================================
 
 Run times
@@ -393,3 +395,75 @@ inside the cells' own supply pins are counted and left out.
 On the layout of commit ``e220e6e`` the whole sign-off of ``runs/14`` found every
 metal density rule met with these rules. Only the global Activ density
 (AFil.g, 35%) misses, since the flow places no Activ fill.
+
+Hand-off views
+--------------
+
+``make views`` writes what chip integration takes from the final layout into
+``build/flow/views``. Each timing model is written in a session that loads
+one corner alone, since with both corners loaded the fast model got the slow
+clock-to-output times. The session reads the constraints in one sign-off mode
+(``VIEW_MODE``, which the SDC gets as ``SIGNOFF_MODE``), so that every model
+and SDC describes a mode that sign-off judges, and times the layout as
+sign-off does (platform Liberty, the LEF's via resistance, wire capacitance
+scaled by 1.12 at slow and 0.88 at fast). The func sessions extract the layout
+and write the abstract and the netlist, and the other modes read that
+extraction back. The rule empties the folder first, so that no mode reads the
+extraction of an earlier layout.
+
+=================================  =======  =======  ==============================================
+file                               mode     corner   use in chip integration
+=================================  =======  =======  ==============================================
+``bifpn_neck_func_slow.lib``       func     slow     setup between chip logic and the stream,
+                                                     register and memory test ports
+``bifpn_neck_func_fast.lib``       func     fast     hold of the same paths
+``bifpn_neck_shift_slow.lib``      shift    slow     setup of scan shift, with ``scan_in``,
+                                                     ``scan_out`` and every other pin at the scan
+                                                     timing (40 ns clocks)
+``bifpn_neck_shift_fast.lib``      shift    fast     hold of scan shift, where the chip's chains
+                                                     join the block's
+``bifpn_neck_capture_slow.lib``    capture  slow     setup of the capture cycle
+``bifpn_neck_capture_fast.lib``    capture  fast     hold of the capture cycle
+``bifpn_neck_func.sdc``,           one      both     the block's clocks, case analysis, port
+``bifpn_neck_shift.sdc``,          each              budgets and exceptions as the timer holds
+``bifpn_neck_capture.sdc``                           them, for timing the block alone or flat
+``bifpn_neck.lef``                 all      all      abstract for placement and routing
+``bifpn_neck.v``                   all      all      netlist for flat timing and simulation
+``bifpn_neck.slow.spef``,          all      slow,    parasitics for flat timing, with sign-off's
+``bifpn_neck.fast.spef``                    fast     capacitance scale
+``bifpn_neck.spef``                all      typical  the extraction itself
+=================================  =======  =======  ==============================================
+
+Capture has views of its own because the chip times its capture cycle in a
+mode of its own, with ``scan_en`` at 0, and the constraints of that mode differ
+from shift's in that value. The models differ too, though the kit's scan flops
+check their data and scan inputs whatever ``scan_en`` is, so both carry the
+functional port checks. On the placed trial layout the two models differed on
+133 output pins. The mbist mode has no views by default. It keeps the
+clocks and port budgets of func, and ``mbist_en``, which the tester holds for
+the whole run, is a constant in both modes and reaches only a synchronizer,
+so the func models give its port timing. ``VIEW_MODES="func shift capture
+mbist"`` adds them. The timing model leaves out exceptions with ``-through``
+or ``-to``, and the tool says so. In func these are the bounds between the two
+clocks, so the model can be tighter than the SDC on paths between them.
+
+The rule has been run on a placed trial layout only, given as
+``6_final.def``, where the extraction has no wires. Views of a routed layout
+have not been written yet.
+
+Supply-tap ECO
+--------------
+
+``eco/supply_taps.tcl`` moves the ten TopMetal2 taps and their TopVia2 arrays
+300 um east on a routed database, to where ``flow/pdn.tcl`` now draws them.
+It serves a layout whose floorplan still drew the taps at x = 508 to 2508 um.
+``make supply-taps-eco`` runs it on that layout's ``5_close.def`` and then the
+finish stage on the result, which fills and writes the final views. The target
+names no prerequisite, so that make does not rebuild the layout it mends, and
+the GDS follows with ``make gds`` given ``-o`` for each stage file.
+
+No signal runs on TopMetal1 or TopMetal2, so nothing else changes. A
+floorplan drawn by the present ``flow/pdn.tcl`` gave the same TopMetal2 and
+TopVia2 shapes as the script on that floorplan's predecessor. The script stops
+if a moved via lands on no TopMetal1 strap of its supply, which it did when
+tried with a shift of 310 um. The make flow does not run it.
