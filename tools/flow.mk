@@ -51,14 +51,3 @@ $(BUILD)/reports/%.timing: $(BUILD)/%.def $(FLOW_SETUP) flow/report.tcl
 	done
 	cat $(foreach mode,$(REPORT_MODES),$(@D)/$*.$(mode).summary) > $@
 include tools/eqcheck.mk
-
-# Supply-tap ECO (eco/supply_taps.tcl) of a routed layout whose floorplan drew the
-# taps at x = 508 to 2508 um: moves them on 5_close.def, then fills and writes the
-# final views from the result. It names no prerequisite, so that make does not
-# rebuild the layout it mends; the GDS then comes from `make gds` run with -o.
-supply-taps-eco:
-	test -f $(CLOSE_DEF)
-	STAGE_DEF=$(CLOSE_DEF) OUTPUT_DEF=$(BUILD)/5_close_taps.def $(PNR_RUN) eco/supply_taps.tcl \
-	  > $(BUILD)/supply_taps.log 2>&1 || { tail -20 $(BUILD)/supply_taps.log; exit 1; }
-	STAGE_DEF=$(BUILD)/5_close_taps.def $(PNR_RUN) flow/finish.tcl > $(BUILD)/finish.log 2>&1 \
-	  || { tail -30 $(BUILD)/finish.log; exit 1; }
