@@ -287,9 +287,8 @@ joins them to TopMetal1. Over the macros only Metal5 is free for signals, so the
 Metal5 straps take 11% of it there.
 
 Each supply enters at five TopMetal2 taps, 0.5 mm apart on the horizontal
-centre line, at x = 808, 1308, 1808, 2308 and 2808 um, VDD 15 um below the line
-and VSS 15 um above it. The row of taps stands 300 um east of the die's centre,
-so that the last tap is beside the east strip of the pointwise array. A tap is 120 x 20 um and lands on three TopMetal1
+centre line, at x = 508, 1008, 1508, 2008 and 2508 um, VDD 15 um below the line
+and VSS 15 um above it. A tap is 120 x 20 um and lands on three TopMetal1
 straps of VDD or two of VSS. The taps are the ``[power]`` sources of
 ``signoff/bifpn_neck.toml`` and the only TopMetal2 of the block, so the metal
 fill alone must bring TopMetal2 to its minimum density. TopMetal1 carries no
@@ -311,20 +310,21 @@ of 23.3% (``runs/12``).
 Grid                                   VDD drop      VSS drop      Metal1        Via1 to Via4
 =====================================  ============  ============  ============  ============
 Earlier, TopMetal2 pairs every 250 um  26 mV (2.2%)  30 mV (2.5%)  154%          66%
-Taps at x = 508 to 2508 um             65 mV (5.4%)  54 mV (4.5%)  963%          318%
-Present, taps at x = 808 to 2808 um    21 mV (1.8%)  not read      217%          83%
+Present, taps at x = 508 to 2508 um    65 mV (5.4%)  54 mV (4.5%)  963%          318%
+Trial, taps at x = 808 to 2808 um      21 mV (1.8%)  not read      217%          83%
 =====================================  ============  ============  ============  ============
 
 Without TopMetal2 straps, the supply spreads from the taps along TopMetal1 and
-across it only through Metal5. With the taps centred on the die, the worst
-drop therefore lay in the east strip, in the pointwise array 280 to 340 um
-east of the last tap. The strip is fed through the rows and core straps that cross the array
+across it only through Metal5. The worst drop of the present grid therefore
+lies in the east strip, in the pointwise array 280 to 340 um east of the last
+tap. The strip is fed through the rows and core straps that cross the array
 band and the channels of the third column, and spreads the current over its
 377 um width in Metal5 alone. The worst currents lie where those channels meet
 the strip (x = 2600 to 2650 um), in the VDD rails and stacks and the Metal5
-straps there. West of x = 2600 um the drop estimate stayed below 21 mV. Moving
-the row of taps 300 um east, six strap pitches, puts the last tap beside the
-strip and brings the worst estimates down to the last row of the table (VSS
-was not read in that trial). The
+straps there. West of x = 2600 um the drop estimate stays below 21 mV. A trial
+that moved the row of taps 300 um east, six strap pitches, put the last tap
+beside the strip and brought the worst estimates down to the last row of the
+table (VSS was not read in that trial). The layout was built with the taps
+centred, and the move was not taken into it. The
 drop and current density of this grid at sign-off are the figures of the whole
 sign-off run on its routed layout, and have not been measured yet.

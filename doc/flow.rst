@@ -450,20 +450,3 @@ clocks, so the model can be tighter than the SDC on paths between them.
 The rule has been run on a placed trial layout only, given as
 ``6_final.def``, where the extraction has no wires. Views of a routed layout
 have not been written yet.
-
-Supply-tap ECO
---------------
-
-``eco/supply_taps.tcl`` moves the ten TopMetal2 taps and their TopVia2 arrays
-300 um east on a routed database, to where ``flow/pdn.tcl`` now draws them.
-It serves a layout whose floorplan still drew the taps at x = 508 to 2508 um.
-``make supply-taps-eco`` runs it on that layout's ``5_close.def`` and then the
-finish stage on the result, which fills and writes the final views. The target
-names no prerequisite, so that make does not rebuild the layout it mends, and
-the GDS follows with ``make gds`` given ``-o`` for each stage file.
-
-No signal runs on TopMetal1 or TopMetal2, so nothing else changes. A
-floorplan drawn by the present ``flow/pdn.tcl`` gave the same TopMetal2 and
-TopVia2 shapes as the script on that floorplan's predecessor. The script stops
-if a moved via lands on no TopMetal1 strap of its supply, which it did when
-tried with a shift of 310 um. The make flow does not run it.
