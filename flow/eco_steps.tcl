@@ -265,7 +265,9 @@ proc legalize_and_route {before {hold_unchanged 0}} {
   check_placement
   release_sram_buffers
   reroute_changed $before
-  global_route -end_incremental
+  # An incremental route left with some overflow goes on to detailed routing,
+  # as the route stage does; without -allow_congestion it stops the stage.
+  global_route -end_incremental -allow_congestion
   detailed_route -output_drc $::drc_report -verbose 1 {*}[route_time_options]
 }
 
