@@ -10,14 +10,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # tap centres are the [power.sources] points of signoff/bifpn_neck.toml. The taps
 # are drawn before pdngen, which keeps them and joins them to TopMetal1 below,
 # and they are the only TopMetal2 of the block.
+# The row of taps is shifted 300 um east of the die's centre (x = 808 to 2808 um),
+# six strap pitches, so that the last tap stands by the east strip of the
+# pointwise array, which Metal5 alone would otherwise feed across 300 um.
 set tap_length 120.0
 set tap_height 20.0
 set tap_pitch 500.0
+set tap_shift 300.0
 set tap_layer [[ord::get_db_tech] findLayer TopMetal2]
 foreach {net_name tap_y} [list VDD [expr {$die_height / 2.0 - 15.0}] VSS [expr {$die_height / 2.0 + 15.0}]] {
   set taps [odb::dbSWire_create [$block findNet $net_name] ROUTED]
   foreach step {-2 -1 0 1 2} {
-    set tap_x [expr {$die_width / 2.0 + $step * $tap_pitch}]
+    set tap_x [expr {$die_width / 2.0 + $tap_shift + $step * $tap_pitch}]
     odb::dbSBox_create $taps $tap_layer [expr {round(($tap_x - $tap_length / 2.0) * $dbu)}] \
       [expr {round(($tap_y - $tap_height / 2.0) * $dbu)}] [expr {round(($tap_x + $tap_length / 2.0) * $dbu)}] \
       [expr {round(($tap_y + $tap_height / 2.0) * $dbu)}] STRIPE

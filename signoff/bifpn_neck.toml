@@ -123,8 +123,8 @@ extra_rules = false
 
 # Supply taps: five TopMetal2 taps of each supply on the horizontal centre line, 0.5 mm apart
 [power.sources]
-VDD = [["TopMetal2", 508.0, 1145.0], ["TopMetal2", 1008.0, 1145.0], ["TopMetal2", 1508.0, 1145.0], ["TopMetal2", 2008.0, 1145.0], ["TopMetal2", 2508.0, 1145.0]]
-VSS = [["TopMetal2", 508.0, 1175.0], ["TopMetal2", 1008.0, 1175.0], ["TopMetal2", 1508.0, 1175.0], ["TopMetal2", 2008.0, 1175.0], ["TopMetal2", 2508.0, 1175.0]]
+VDD = [["TopMetal2", 808.0, 1145.0], ["TopMetal2", 1308.0, 1145.0], ["TopMetal2", 1808.0, 1145.0], ["TopMetal2", 2308.0, 1145.0], ["TopMetal2", 2808.0, 1145.0]]
+VSS = [["TopMetal2", 808.0, 1175.0], ["TopMetal2", 1308.0, 1175.0], ["TopMetal2", 1808.0, 1175.0], ["TopMetal2", 2308.0, 1175.0], ["TopMetal2", 2808.0, 1175.0]]
 
 # Scan is stitched after placement
 [[inserted]]
