@@ -88,8 +88,11 @@ such output gets a ``sg13g2_buf_4`` on the row site nearest its pin, held there
 while legalization moves other cells aside, and the net from the pin to it is
 kept from later repairs. Left to legalization alone, the full channel between
 the west weight macros put such buffers up to 160 um from their pins. Once the
-round is routed and extracted, the SRAM outputs are read again, and a second
-short round buffers any that the new wires took over 85%.
+round is routed and extracted, the SRAM outputs and the register clock pins
+are read again, and a second short round buffers any output that the new
+wires took over 85% and gives clock buffers that drive slow edges a stronger
+cell; it legalizes with the unchanged cells held in place, as the closing ECO
+does, and all cells free only where that fails (runs/22).
 
 The round also gives a ``sg13g2_buf_4`` beside its pin to every port that
 meets logic on its net (67 ports, among them ``reg_addr``, ``reg_wdata``,

@@ -271,6 +271,30 @@ proc legalize_and_route {before {hold_unchanged 0}} {
   detailed_route -output_drc $::drc_report -verbose 1 {*}[route_time_options]
 }
 
+# Antenna repair on the detailed routes: diodes, then detailed routing again,
+# up to three rounds. Returns 1 if it changed the layout.
+proc repair_routed_antennas {} {
+  set nets [check_antennas]
+  if {$nets == 0} {
+    return 0
+  }
+  foreach inst [$::block getInsts] {
+    if {[string match FILL_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  for {set round 1} {$round <= 3 && $nets > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    check_placement
+    detailed_route -output_drc $::drc_report -verbose 1 {*}[route_time_options]
+    set nets [check_antennas]
+    puts "eco: antenna repair round $round, $nets nets break a rule"
+  }
+  filler_placement -prefix FILL_ $::fill_cells
+  connect_supplies
+  return 1
+}
+
 # Port registers whose clock comes late. The port budgets are set against
 # the mean clock arrival of the port registers, and sign-off holds each of
 # them within 0.5 ns of it, so those more than port_skew_aim after the mean
