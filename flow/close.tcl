@@ -88,10 +88,8 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
   file copy -force $build_dir/reports/$close_input.drc.rpt $drc_report
 }
 
-# The route stage puts diodes on the global routes, and the detailed routes
-# around the crowded spots come out longer: after run 22's first closing pass
-# 222 nets broke an antenna rule, and three rounds of this repair on the
-# detailed routes left 4 (runs/22).
+# Antennas on the detailed routes: the route stage puts its diodes on the
+# global routes, and detailed routes around crowded spots run longer
 if {[repair_routed_antennas]} {
   extract_routed $build_dir/$close_output.spef
   eco_slacks "after the antenna repair"

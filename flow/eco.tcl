@@ -88,9 +88,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $sram
     global_route -start_incremental
     buffer_sram_outputs $sram_outputs
     sharpen_clock_edges
-    # Only the new and resized cells move: with every cell free, legalizing the
-    # stronger clock buffers in the full rows moved 4,354 cells and rerouted
-    # 6,326 nets, and detailed routing then left 14,337 faults (runs/22).
+    # Only the new and resized cells move, so that few nets are routed again
     legalize_and_route $before 1
   }
   filler_placement -prefix FILL_ $fill_cells

@@ -43,9 +43,8 @@ if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
 
 # Repair on global-route parasitics, with 50 ps of hold margin for the extracted wires.
 # Slew and load are left to the ECO round, which repairs them on extracted wires:
-# here repair_design buffered some 3,300 nets that it judged too near their limits
-# for what routing may add, its buffers legalized far into the full rows, and the
-# worst slack fell from +0.03 to -4.19 ns.
+# on global routes repair_design buffers thousands of nets that it judges near
+# their limits, and legalizing those buffers in the full rows costs setup.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
