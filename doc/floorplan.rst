@@ -287,9 +287,11 @@ joins them to TopMetal1. Over the macros only Metal5 is free for signals, so the
 Metal5 straps take 11% of it there.
 
 Each supply enters at five TopMetal2 taps, 0.5 mm apart on the horizontal
-centre line, at x = 508, 1008, 1508, 2008 and 2508 um, VDD 15 um below the line
-and VSS 15 um above it. A tap is 120 x 20 um and lands on three TopMetal1
-straps of VDD or two of VSS. The taps are the ``[power]`` sources of
+centre line, at x = 808, 1308, 1808, 2308 and 2808 um, VDD 15 um below the line
+and VSS 15 um above it. The row stands 300 um east of the die's centre, so that
+the last tap lies beside the east strip of the pointwise array (below). A tap
+is 120 x 20 um and lands on three TopMetal1 straps of VDD or two of VSS. The
+taps are the ``[power]`` sources of
 ``signoff/bifpn_neck.toml`` and the only TopMetal2 of the block, so the metal
 fill alone must bring TopMetal2 to its minimum density. TopMetal1 carries no
 signals, and the grid covers 60% of it in every 200 um window.
@@ -310,21 +312,27 @@ of 23.3% (``runs/12``).
 Grid                                   VDD drop      VSS drop      Metal1        Via1 to Via4
 =====================================  ============  ============  ============  ============
 Earlier, TopMetal2 pairs every 250 um  26 mV (2.2%)  30 mV (2.5%)  154%          66%
-Present, taps at x = 508 to 2508 um    65 mV (5.4%)  54 mV (4.5%)  963%          318%
-Trial, taps at x = 808 to 2808 um      21 mV (1.8%)  not read      217%          83%
+Taps centred, x = 508 to 2508 um       65 mV (5.4%)  54 mV (4.5%)  963%          318%
+Present, taps at x = 808 to 2808 um    21 mV (1.8%)  not read      217%          83%
 =====================================  ============  ============  ============  ============
 
 Without TopMetal2 straps, the supply spreads from the taps along TopMetal1 and
-across it only through Metal5. The worst drop of the present grid therefore
-lies in the east strip, in the pointwise array 280 to 340 um east of the last
-tap. The strip is fed through the rows and core straps that cross the array
-band and the channels of the third column, and spreads the current over its
-377 um width in Metal5 alone. The worst currents lie where those channels meet
-the strip (x = 2600 to 2650 um), in the VDD rails and stacks and the Metal5
-straps there. West of x = 2600 um the drop estimate stays below 21 mV. A trial
-that moved the row of taps 300 um east, six strap pitches, put the last tap
-beside the strip and brought the worst estimates down to the last row of the
-table (VSS was not read in that trial). The layout was built with the taps
-centred, and the move was not taken into it. The
-drop and current density of this grid at sign-off are the figures of the whole
-sign-off run on its routed layout, and have not been measured yet.
+across it only through Metal5. With the taps centred, the worst drop lay in
+the east strip, in the pointwise array 280 to 340 um east of the last tap. The
+strip is fed through the rows and core straps that cross the array band and
+the channels of the third column, and spreads the current over its 377 um
+width in Metal5 alone. The worst currents lay where those channels meet the
+strip (x = 2600 to 2650 um), in the VDD rails and stacks and the Metal5 straps
+there; west of x = 2600 um the drop estimate stayed below 21 mV. The present
+row, six strap pitches further east, puts the last tap beside the strip and
+brings the worst estimates down to the last row of the table (VSS was not read
+in that analysis).
+
+On the final layout of runs/22 (which does not close), sign-off's static
+analysis at the workload's activity (``signoff run --only grid,ir``,
+216 mW) reads a worst drop of 9.94 mV (0.83%) on VDD and 10.9 mV (0.90%) on
+VSS, within the specification's 1.6%, and ``grid`` passes. On the currents
+of that analysis ``scripts/current_density.py`` reads the worst segment at
+63.9% of the technology LEF's DC limit, a VSS Metal5 core strap at x = 734
+to 771 um beside the first tap; Metal1 rails reach 60.0% and the rails' via
+stacks 14.7%.

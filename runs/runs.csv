@@ -67,3 +67,12 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_gcells,drc,cell_
 20d,907efa3,sign-off --only exceptions on the untouched files (passed),,,,,,,,20-leaf-chains-input-paths.rst
 21f,bc47d3f,closing ECO pass 1 (sign-off --only slack,electrical: 4 SRAM reads miss),-0.024,-0.072,0.059,,,2.470,,21-late-path-sizes.rst
 21g,05912c1,whole sign-off (SIGNOFF OPEN: rtl open; 28 passed),0.013,0.0,0.056,,0,2.470,,21-late-path-sizes.rst
+22a,e752702,route stage; taps centred; no repair_design in the route stage (detailed route at its 1800 s limit),-0.93,-5.16,-0.04,,1259,,120854,22-register-port-grid-views.rst
+22b,22b671b,route stage; taps 300 um east (detailed route at its 1800 s limit),-0.17,-0.27,0.01,,1638,,120854,22-register-port-grid-views.rst
+22b,22b671b,ECO round (flow's extraction; 222 antenna nets),0.045,,-0.054,,75,,120854,22-register-port-grid-views.rst
+22b,22b671b,closing ECO pass 1 (timed as sign-off times; 222 antenna nets),-0.145,,0.057,,65,,120854,22-register-port-grid-views.rst
+22b,22b671b,closing ECO pass 2 (222 antenna nets),-0.353,,-0.020,,60,,120854,22-register-port-grid-views.rst
+22b,22b671b,final (not closed),-0.667,-1.3,-0.021,,60,2.473,120854,22-register-port-grid-views.rst
+22t,working tree,trial: detailed route of 22b given 4200 s (stopped at 3060 s),,,,,1024,,120854,22-register-port-grid-views.rst
+22t,working tree,trial: 22b's first closing pass with three rounds of antenna repair on detailed routes (4 antenna nets),,,,,48,,120854,22-register-port-grid-views.rst
+22t,working tree,trial: route stage with routing obstructed in the west margin (stopped),,,,,189031,,120854,22-register-port-grid-views.rst
