@@ -211,7 +211,13 @@ static, at the workload's activity, 216 mW): worst drop 9.94 mV (0.83%) on
 VDD and 10.9 mV (0.90%) on VSS. ``scripts/current_density.py`` on that
 analysis passes: worst 63.9% of the DC limit, in a VSS Metal5 core strap
 beside the first tap.
-``make equivalence`` proves ``6_final.def`` equal to the RTL (178 s);
+The SRAM pin timing script on the parasitics of that slack run fails one
+item in func and mbist alike: setup at the SRAM inputs, -0.040 ns at slow at
+``A_DIN[10]`` of ``g_param_sram[0]``, the write path that the flow reads at
+-0.241 ns and sign-off's slack check at -0.040 ns, the second of its three
+failing endpoints;
+every other item passes (outputs +0.062 ns at slow, input hold +0.215 ns at
+fast). ``make equivalence`` proves ``6_final.def`` equal to the RTL (178 s);
 ``make scan-sim`` passes (4,720 shift cycles).
 
 Open
