@@ -29,8 +29,9 @@ raised during the reset: 42 cases read CFG_LOST clear       ``clk_reg`` edges la
 STATUS writes, writes raised in or held through a reset:    after ``reg_req`` in 46% and 8 in
 every seed fails (3,469 to 3,545 failures)                  54% of 23,515 transfers
 crossings with the ``core_hold`` entry removed: FAIL,       PASS: ``rst_core_n`` reaches only
-``rst_core_n`` reaches ``u_reg_bank.core_hold`` and, through  ``u_reg_bank.u_sync_core_reset``'s
-it, ``reg_ack`` and 74 more                                 first stage in ``clk_reg``
+``rst_core_n`` reaches ``u_reg_bank.core_hold`` and,        the first stage of
+through it, ``reg_ack`` and 74 more                         ``u_reg_bank.u_sync_core_reset``
+                                                            in ``clk_reg``
 ==========================================================  ==================================
 
 The crossings runs used ``signoff run ... --only crossings -D
@@ -94,15 +95,15 @@ closing ECO does.
 
 On this machine (15 cores), route stages of the same synthesis and placement:
 
-=================================================  ===========  ============  ===============
-route stage (THREADS)                               die over     setup, hold   detailed route
-                                                    capacity     after         at 1800 s
-=================================================  ===========  ============  ===============
-taps centred, flow of ``e752702`` (8)               10%, 12%     -0.93, -0.04  1,259
-taps 300 um east, flow of ``22b671b`` (7)           10%, 11%     -0.17, +0.01  1,638
-same, detailed route given 4,200 s (8, trial)       10%, 11%     --            1,024 at 3,060 s,
-                                                                               stopped
-=================================================  ===========  ============  ===============
+====================================  ==========  =============  =================
+route stage (THREADS)                  die over    setup, hold    detailed route
+                                       capacity    after          at 1800 s
+====================================  ==========  =============  =================
+taps centred, ``e752702`` (8)          10%, 12%    -0.93, -0.04   1,259
+taps 300 um east, ``22b671b`` (7)      10%, 11%    -0.17, +0.01   1,638
+same, detailed route given 4,200 s     10%, 11%    --             1,024 at 3,060 s,
+(8, trial)                                                        stopped
+====================================  ==========  =============  =================
 
 The two figures of overflow are those of the first global route and of the
 one after the route stage's repair.
@@ -131,20 +132,23 @@ used: the limit is reaching Metal5 at the pin edges, not the tops. The core
 straps take about 3 of 19 horizontal tracks in the global-route cells that
 hold one.
 
-Two global-route trials from the same synthesis (taps east) judged fixes:
+Global-route trials from the same synthesis (taps east) judged fixes:
 
-=====================================================  ===========  =================
-trial (first global route)                              die over     overflow, tracks
-=====================================================  ===========  =================
-flow of ``22b671b``                                     10%          56,547
-Metal5 over each macro adjusted by 0.45 (route only)    11%          69,261
-routing obstructed in the west margin beside the        18%          108,487
-first column, placement kept out of the big0/big1
-channel
-routing obstructed in the west margin alone             13%          61,544
-``u_fin_rx`` held in a region of the upper front-end    31%          177,220
-channel, by its pins (setup -1.55 ns after placement)
-=====================================================  ===========  =================
+================================================  ==========  ==================
+trial (first global route)                        die over    overflow, tracks
+================================================  ==========  ==================
+flow of ``22b671b``                               10%         56,547
+Metal5 over each macro adjusted by 0.45           11%         69,261
+routing obstructed in the west margin beside      18%         108,487
+the first column, placement kept out of the
+big0/big1 channel
+routing obstructed in the west margin alone       13%         61,544
+``u_fin_rx`` held in a region of the upper        31%         177,220
+front-end channel by its pins (setup -1.55 ns
+after placement)
+south-row channels 90 um instead of 60 (array     13%         68,439
+band 222 um high instead of 282)
+================================================  ==========  ==================
 
 None was taken into the flow: each raised the overflow that global routing
 sees. The margin obstruction makes global routing see what detailed routing
@@ -160,18 +164,18 @@ ECO round and closing ECO
 Stages of the layout, the ECO round on the flow's extraction and the closing
 ECO timed as sign-off times (``flow/setup.tcl``):
 
-=========================================  ============  ============  =============  ============
-stage                                       setup (ns)    hold (ns)     router faults  antenna nets
-=========================================  ============  ============  =============  ============
-route stage                                 -0.17         +0.01         1,638          218
-ECO round                                   +0.045        -0.054        75             222
-closing pass 1, ``22b671b``                 -0.145        +0.057        65             222
-closing pass 2, ``22b671b``                 -0.353        -0.020        60             222
-final, ``22b671b``                          -0.667        -0.021        60             --
-closing pass 1 with antenna repair          -0.132        +0.054        61             4
-closing pass 2 with antenna repair          -0.179        -0.034        54             2
-final, ``0a4c5f9``                          -0.241        -0.034        54             --
-=========================================  ============  ============  =============  ============
+====================================  ==========  =========  =============  ============
+stage                                 setup (ns)  hold (ns)  router faults  antenna nets
+====================================  ==========  =========  =============  ============
+route stage                           -0.17       +0.01      1,638          218
+ECO round                             +0.045      -0.054     75             222
+closing pass 1, ``22b671b``           -0.145      +0.057     65             222
+closing pass 2, ``22b671b``           -0.353      -0.020     60             222
+final, ``22b671b``                    -0.667      -0.021     60             --
+closing pass 1 with antenna repair    -0.132      +0.054     61             4
+closing pass 2 with antenna repair    -0.179      -0.034     54             2
+final, ``0a4c5f9``                    -0.241      -0.034     54             --
+====================================  ==========  =========  =============  ============
 
 Detailed routing of the ECO round ended on its own (not at the time limit)
 with 91 faults, 83 of them Metal5 shorts where more nets than tracks meet:

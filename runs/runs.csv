@@ -76,3 +76,4 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_gcells,drc,cell_
 22t,working tree,trial: detailed route of 22b given 4200 s (stopped at 3060 s),,,,,1024,,120854,22-register-port-grid-views.rst
 22t,working tree,trial: 22b's first closing pass with three rounds of antenna repair on detailed routes (4 antenna nets),,,,,48,,120854,22-register-port-grid-views.rst
 22t,working tree,trial: route stage with routing obstructed in the west margin (stopped),,,,,189031,,120854,22-register-port-grid-views.rst
+22t,working tree,trial: global route with the south channels 90 um wide (13% of the die over capacity),,,,,,,120854,22-register-port-grid-views.rst
