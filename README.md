@@ -11,32 +11,46 @@ block. The design holds 24 SRAM macros and about 121,000 cells after synthesis.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the final layout of `runs/21`: the route of commit
-`e220e6e`, the ECO round of `eb2457d` and the two passes of the closing ECO
-of `b0c71f4`, Metal1 to Metal3. The 24 SRAMs stand in three columns with
-channels between them, the pointwise weights in the north, the partial sums
-around the central array band, the line buffers in the south, the logic in
-the channels and the east strip, and the keep-out in the north-east corner.
+The picture shows the final layout of `runs/22` (flow of `0a4c5f9`),
+Metal1 to Metal3: the 24 SRAMs in three columns with channels between them,
+the pointwise weights in the north, the partial sums around the central
+array band, the line buffers in the south, the logic in the channels and the
+east strip, and the keep-out in the north-east corner.
 
-**Status: not signed off.** The whole sign-off ran on the layout that the
-committed flow builds (`runs/21`, flow of `05912c1`): `SIGNOFF OPEN`, 28
-checks passed and one open, `rtl`; among those passed are DRC (density
-included), LVS, antenna, routing, slack, clocks (clock-pin slew 119.0 ps),
-electrical, IR (0.32%), exceptions, equivalence to synthesis and gate
-simulation.
+**Status: not signed off; the layout does not close.** The figures are those
+of the layout that the flow of `0a4c5f9` built (`runs/22`, `THREADS=7`;
+later commits change comments and records only). After the closing ECO, 54
+router faults and 2 antenna nets are left. Sign-off's `--only slack,electrical`
+run on the final layout fails: setup -0.072 ns on 3 endpoints, hold
+-0.030 ns on 2, and the slew or load of three repair cells. Sign-off `grid`
+and `ir` pass (worst static drop 0.90%, against the specification's 1.6%).
+The whole sign-off was not run on this layout, since it would fail on the
+router faults. The whole sign-off of `runs/21` (`SIGNOFF OPEN`, 28
+checks passed, `rtl` open) was on the earlier RTL and grid and no longer
+describes the block.
 
-- `slack` passes: setup +0.013 ns (slow) and hold +0.056 ns (fast) at
-  worst, in every mode and corner, after the closing ECO's new sizes for
-  slow cells of late paths and its second pass.
-- `rtl` is open under a row that takes it for a fault of the check
-  (`runs/17` to `runs/21`): in the whole run it finds 330 registers apart
-  and 2,257 unpaired, run alone on run 20's layout the 33 of run 18's
-  netlist; the own proof of the final netlist against the RTL passes
-  (clean-clone CI run of `05912c1`).
+Changes since `runs/21`, each with its reason in the commit and in `runs/22`:
 
-Utilization misses its target. Every miss is listed with its figure in
-`signoff/pending`. The RTL was frozen at `855638f`; one later change to
-`fout_tx` has its reason in `doc/specification.rst`.
+- `fin_rx` keeps `fin_tready` low from the layer's last input beat until the
+  next START, so a source may queue the next layer right behind the last row
+  (the workload run queues layer_b so and fails on the earlier RTL).
+- `reg_bank` samples `rst_core_n` through a synchronizer, so the core reset
+  reaches no register of `clk_reg` but that synchronizer's first stage
+  (crossings check), and a STATUS write raised before a core reset ended can
+  no longer clear the `CFG_LOST` that the reset set (reset_core run and the
+  register-port unit bench).
+- The power grid runs on Metal5 and TopMetal1 over the Metal1 rails, and
+  TopMetal2 carries only the ten supply taps, on the centre line at x = 808
+  to 2808 um.
+- `make views` writes the timing models and SDC in the modes func, shift
+  and capture, each corner in a session of its own.
+- The route stage leaves slew and load repair to the ECO round; every ECO
+  route carries on past global-route overflow; the ECO round's second route
+  holds the unchanged cells; the closing ECO repairs antennas on the detailed
+  routes.
+- `eco/supply_taps.tcl`, the ECO that moved the taps of a routed layout, is
+  kept in the tree outside the build and CI; it runs on layouts of the flow
+  at `1c03d31` (target `supply-taps-eco` of `tools/flow.mk` at `dd9da2e`).
 
 ## What is closed and what is open
 
@@ -45,60 +59,61 @@ Closed:
 - Specification, interface and design review (`doc/`), with the review's
   results (`doc/design_review.rst`).
 - Reference, schedule and cycle models, test cases, unit benches and the
-  self-checking testbench with eleven sign-off runs; coverage and mutants in CI.
-- RTL frozen at commit `855638f`, with one later change to `fout_tx` for the
-  sign-off check against the RTL and its slowest path (`doc/specification.rst`).
+  self-checking testbench with eleven sign-off runs; lock, design, bench,
+  coverage and mutants pass on the RTL of this layout (`signoff run --only
+  lock,design,bench,coverage,mutants`, runs/22).
+- RTL frozen at commit `855638f`, with three later changes, each with its
+  failing test or check in `doc/specification.rst`: `fout_tx` (runs/12),
+  `fin_rx`, and `reg_bank` with `ctrl_regs` (runs/22).
 - The outline, derived from the placed area of the frozen RTL
   (`doc/floorplan.rst`).
+- Crossings: the check lists every crossing with a scheme on the floorplan
+  netlist of this RTL (`--only crossings`, runs/22).
 - The flow from synthesis through scan, clock trees, spare cells, routing,
   antenna repair, decap, the ECO round on extracted wires, the closing ECO
   timed as sign-off times (two passes), metal fill, the merged GDS and its
   Activ fill, driven by `make` and run by CI on a clean clone, with gates
-  against `signoff/pending`; hand-off views (`make views`, each corner in a
-  session of its own, run on the layout of `runs/21`) and `make signoff`. A
-  clean-clone CI run of `05912c1` rebuilt `5_eco.def`, `5_close1.def`,
-  `5_close.def` and `6_final.def` of `runs/21` byte for byte, and its
-  layout, timing and equivalence gates passed against `signoff/pending`.
-- Sign-off setup and hold: +0.013 ns and +0.056 ns on every endpoint in
-  every mode (`runs/21`). The fusion register `hold_x1[9]`, -0.097 ns on
-  run 20's layout, passes after the closing ECO's sizes for the slow
-  inverters of its path; the line-buffer SRAM reads, which the first pass's
-  route left at -0.024 ns, pass after the second pass clocks their SRAMs
-  earlier.
-- A closed route: no router fault and no antenna after the ECO round and
-  both passes of the closing ECO; LVS clean and DRC clean with every density
-  rule met (whole sign-off, `runs/21`).
+  against `signoff/pending`.
 - Own checks of scan chains, shift simulation, decap, spare cells, keep-out,
   utilization, grid current density and SRAM pin timing, each seen to fail on a
-  bad input; the own equivalence proof of the final netlist. On the layout of
-  `runs/21`, the SRAM pin check, the shift simulation and every layout check
-  but utilization pass.
-- The whole sign-off in every mode at the slow, typical and fast corners, run
-  to its verdict on the layout that the committed flow builds (`runs/21`),
-  with the constraints and every other file it reads left untouched during
-  the run; `exceptions` passes in it.
-- SRAM output loads, port buffers and port skew (`runs/17`); recovery on the
-  core reset (`runs/18`); clock-pin slew (`runs/20`, and in the whole run of
-  `runs/21`); the weight-port input `wgt_tdata[1]` (`runs/20`).
-- The flow times its last stage as sign-off times: the platform's cell views,
-  the LEF's via resistance and sign-off's wire corners (`runs/19`).
+  bad input; the own equivalence proof of the final netlist.
 
 Open (each with its figure in `signoff/pending`):
 
-- Sign-off `rtl`: listed as a fault of the check. The check's front end keeps
-  element 0 of a one-bit unpacked array in the top bit of its vector
-  (`runs/17`), and finds the 33 registers of the job-order compare rounds
-  apart. Run alone on run 20's layout it gives those 33 again; in the whole
-  runs of `runs/20` and `runs/21` it finds 330 apart and leaves 2,257
-  registers unpaired on each side (`runs/21`). Why the whole run pairs
-  fewer was not read. The equivalence checker's strict proof of the final
-  netlist against the RTL stands in, and passes.
-- Utilization is 76.8% placed and 81.2% final, against 62%.
-- The flow's own final timing reads -0.136 ns (TNS -0.5 ns) at slow, where
-  sign-off reads +0.013 ns: its extraction is heavier than sign-off's; the
-  gate accepts it under its pending rows.
-- The extra rule decks were left out of the whole run, as a release run does
-  above 10,000 cells.
+- Routing: detailed routing leaves faults in every routed stage (1,638 after
+  the route stage at its time limit, 54 at the end), most of them Metal5
+  shorts where more nets than tracks meet, in the 10 um die margin west of
+  lb2 and at the pin edge of the upper 1024x64 macro. Global routing puts
+  10% of the die over capacity. The trials at global route in `runs/22`
+  moved the overflow elsewhere, so the floorplan's channels at those spots
+  need room. The ECO round leaves 222 antenna nets, which the closing ECO
+  brings down to 2.
+- Timing of the final layout: the flow reads setup -0.241 ns on an SRAM
+  write path through repair inverters that later routes loaded, and hold
+  -0.034 ns from the port `wgt_tdata[20]`. Sign-off reads setup -0.072 ns
+  and hold -0.030 ns, and the slew at `hold57/A` and the loads of `hold56`
+  and `rebuffer5136` over their limits. The closing ECO does no slew or load
+  repair on the nets that it routes again.
+- Utilization is 76.7% placed and 81.3% final, against 62%.
+- Sign-off `rtl`: listed as a fault of the check (`runs/17` to `runs/22`).
+  The equivalence checker's strict proof of the final netlist against the
+  RTL stands in.
+- The whole sign-off was not run on this layout. A clean-clone CI run of
+  `6c7eef0` (same flow, `THREADS=8`, 2 h 27 min) passed all its gates, with
+  its own figures: 38 router faults and no antenna net after the closing
+  ECO, final setup -0.167 ns as the flow times it, hold met. Later commits
+  change comments, the pending list and records only; they were not run
+  through CI before landing.
+
+Run on this layout (`runs/22`): sign-off `grid` and `ir` (pass: worst
+static drop 0.83% on VDD and 0.90% on VSS; the own current-density check
+reads 63.9% of the limit) and `slack`, `electrical` (fail, above, with rows
+in `signoff/pending`); the SRAM pin timing script on those parasitics (fails
+setup at the SRAM inputs, -0.040 ns at `A_DIN[10]` of `g_param_sram[0]`,
+one of sign-off's three setup misses; the other items pass); `make
+check-layout` (all items but utilization pass); `make scan-sim` and `make
+equivalence` (both pass); `make views` (all six mode and corner sessions
+wrote their files).
 
 ## Using the repository
 
@@ -106,7 +121,7 @@ Open (each with its figure in `signoff/pending`):
 |---|---|
 | `make ci` | the test command: model checks; `signoff` lock, design, bench, coverage and mutants; the flow through detailed routing, fill and the GDS; the floorplan, routing, layout and timing gates against `signoff/pending`; the early sign-off check; equivalence of the final netlist with the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `close`, `final`, `gds` | the flow stages, into `build/flow` (`close` in two passes, `5_close1.def` and `5_close.def`) |
-| `make views` | hand-off views: Liberty at both corners (one corner a session), LEF abstract, SPEF, netlist and SDC, into `build/flow/views` |
+| `make views` | hand-off views: Liberty of func, shift and capture at both corners (one mode and corner a session), their SDC, LEF abstract, SPEF and netlist, into `build/flow/views` |
 | `make signoff` | the whole sign-off on the final layout, then the project's own layout, current-density and scan checks |
 | `make check-floorplan`, `make check-layout` | the floorplan, scan, decap, spare-cell, utilization and keep-out targets |
 | `make scan-chains`, `make scan-sim` | chain report and four-state shift simulation of a layout (`DEF=...`) |
