@@ -231,5 +231,5 @@ Open
   the floorplan's channels there need room for the wires that meet in them.
 - Setup -0.241 ns and hold -0.034 ns at the end, as timed by the flow; the
   closing ECO needs a slew and load repair of the nets it routes again.
-- Utilization 81.3% against 62% (issue of the outline, unchanged).
+- Utilization 81.3% against 62%, set by the outline, unchanged.
 - The whole sign-off was not run on this layout.
