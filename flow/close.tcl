@@ -67,11 +67,7 @@ proc close_round {round} {
 
 set close_rounds [expr {[info exists ::env(CLOSE_ROUNDS)] ? $::env(CLOSE_ROUNDS) : 1}]
 if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
-  foreach inst [$block getInsts] {
-    if {[string match FILL_* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
+  remove_fill_cells
   for {set round 1} {$round <= $close_rounds} {incr round} {
     close_round $round
     lassign [eco_slacks "round $round done:"] setup_slack hold_slack

@@ -22,11 +22,7 @@ puts "eco: [llength $logic_ports] ports meet logic without a buffer"
 # and sizes (runs/13), so legalization may move them by a few sites.
 if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $sram_outputs] > 0
     || [llength $logic_ports] > 0} {
-  foreach inst [$block getInsts] {
-    if {[string match FILL_* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
+  remove_fill_cells
   set before [placement_snapshot]
 
   global_route -start_incremental

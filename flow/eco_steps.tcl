@@ -271,6 +271,15 @@ proc legalize_and_route {before {hold_unchanged 0}} {
   detailed_route -output_drc $::drc_report -verbose 1 {*}[route_time_options]
 }
 
+# The fill cells of a routed stage, taken out before cells are added or moved
+proc remove_fill_cells {} {
+  foreach inst [$::block getInsts] {
+    if {[string match FILL_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 # Antenna repair on the detailed routes: diodes, then detailed routing again,
 # up to three rounds. Returns 1 if it changed the layout.
 proc repair_routed_antennas {} {
@@ -278,11 +287,7 @@ proc repair_routed_antennas {} {
   if {$nets == 0} {
     return 0
   }
-  foreach inst [$::block getInsts] {
-    if {[string match FILL_* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
+  remove_fill_cells
   for {set round 1} {$round <= 3 && $nets > 0} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin 10
     check_placement
