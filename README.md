@@ -19,7 +19,8 @@ east strip, and the keep-out in the north-east corner.
 
 **Status: not signed off; the layout does not close.** The figures are those
 of the layout that the flow of `0a4c5f9` built (`runs/22`, `THREADS=7`;
-later commits change comments and records only). After the closing ECO, 54
+later commits change comments, records and, in `b575f4f`, move a repeated
+loop of the ECO stages into one proc). After the closing ECO, 54
 router faults and 2 antenna nets are left. Sign-off's `--only slack,electrical`
 run on the final layout fails: setup -0.072 ns on 3 endpoints, hold
 -0.030 ns on 2, and the slew or load of three repair cells. Sign-off `grid`
@@ -102,8 +103,9 @@ Open (each with its figure in `signoff/pending`):
   `6c7eef0` (same flow, `THREADS=8`, 2 h 27 min) passed all its gates, with
   its own figures: 38 router faults and no antenna net after the closing
   ECO, final setup -0.167 ns as the flow times it, hold met. Later commits
-  change comments, the pending list and records only; they were not run
-  through CI before landing.
+  change comments, the pending list and records, and `b575f4f` moves the
+  fill-cell removal of the ECO stages into one proc (checked alone on the
+  final layout's database); they were not run through CI before landing.
 
 Run on this layout (`runs/22`): sign-off `grid` and `ir` (pass: worst
 static drop 0.83% on VDD and 0.90% on VSS; the own current-density check
