@@ -11,7 +11,8 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
 	$(PYTHON) scripts/count_cells.py $(@D)/cells_by_module.rpt > $(@D)/units.rpt
 
 # Layout stages, each from the database of the one before
-PNR_RUN = BUILD=$(BUILD) THREADS=$(THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) $(PNR_TOOL) -exit
+PNR_RUN = BUILD=$(BUILD) THREADS=$(THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) PNR_OPTIONS=tools/pnr_options.tcl \
+  $(PNR_TOOL) -exit
 
 $(FLOORPLAN_DEF): $(SYNTH_NETLIST) $(FLOW_SETUP) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
 	@mkdir -p $(@D)
