@@ -5,6 +5,14 @@ set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set_thread_count $thread_count
 
+# Options that the layout tool adds to OpenROAD's commands, from the tool's own
+# folder (PNR_OPTIONS); without them the stages run on OpenROAD's options alone
+set route_time_option {}
+set extraction_options {}
+if {[info exists ::env(PNR_OPTIONS)]} {
+  source $::env(PNR_OPTIONS)
+}
+
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
@@ -20,6 +28,7 @@ set core_margin 10.0
 set keepout_size 250.0
 set utilization_target 0.62
 set macro_column_gap 130.0
+set west_channel 20.0
 set macro_halo 6.0
 set back_to_back_gap 10.0
 set weight_channel 60.0
@@ -186,13 +195,13 @@ proc scaled_spef {spef_file scale corner_file} {
 
 proc extract_routed {spef_file} {
   if {!$::signoff_timing} {
-    extract_parasitics -ext_model_file $::rc_rules -allow_connection_faults
+    extract_parasitics -ext_model_file $::rc_rules {*}$::extraction_options
     write_spef $spef_file
     read_spef $spef_file
     return
   }
   set_layer_figures $::technology_layer_figures
-  extract_parasitics -ext_model_file $::rc_rules -allow_connection_faults
+  extract_parasitics -ext_model_file $::rc_rules {*}$::extraction_options
   set_layer_figures $::estimate_layer_figures
   write_spef $spef_file
   foreach corner $::corners {
@@ -212,8 +221,8 @@ proc load_routed_stage {def_file spef_file} {
 }
 
 proc route_time_options {} {
-  if {[info exists ::env(ROUTE_TIME_LIMIT)] && $::env(ROUTE_TIME_LIMIT) > 0} {
-    return [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
+  if {$::route_time_option ne "" && [info exists ::env(ROUTE_TIME_LIMIT)] && $::env(ROUTE_TIME_LIMIT) > 0} {
+    return [list $::route_time_option $::env(ROUTE_TIME_LIMIT)]
   }
   return {}
 }
