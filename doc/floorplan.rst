@@ -56,14 +56,14 @@ total                                             24     3.507
 
 Four single-port macros side by side (3,138 um) are wider than the widest die
 that the area limit allows at 1.3:1 (3,017 um for 7 mm2), so the macros stand in
-three columns, flush with the west edge of the core. Macros that stand back to
-back are 10 um apart.
+three columns. The first column stands 20 um in from the west edge of the
+core, and macros that stand back to back are 10 um apart.
 
 The columns are 130 um apart. Only Metal5 crosses a macro, so every wire between
 two horizontal channels must pass a vertical channel or go round by the east
 strip. With the 20 um gaps of the first floorplan a global route overflowed most
 in the gaps and over the line-buffer rows between the two front-end channels.
-The wider channels take their width from the east strip, which is now 377 um
+The wider channels take their width from the east strip, which is 357 um
 wide and still has tracks to spare.
 
 Eight weight macros need three rows. The first two face the ``wgt_load``
@@ -131,7 +131,12 @@ south edge. With the outline above the array band is 335 um high in the first
 two columns and 281 um in the third, and it opens into the east strip.
 
 Rows are cut 6 um short of each macro edge, and fill the channels between the
-macro columns. Where the vertical channels pass the row of ``lb2``, ``lb3`` and
+macro columns. West of the first column the core margin and the 20 um channel
+form a 30 um strip without rows. About 120 of the nets between the two
+front-end channels are shorter past the west end of the ``lb2`` row than
+through the first vertical channel, and the router lays them there. With the
+macros flush with the core edge only the 10 um die margin was left for them,
+and most of the router's faults gathered in it (``runs/22``). Where the vertical channels pass the row of ``lb2``, ``lb3`` and
 ``big1``, and from the upper partial-sum row up to the top of the second weight
 row, they have placement blockages. Most wires between the front-end channels,
 and between the ``wgt_load`` channel, the read channel and the band, cross
@@ -244,7 +249,7 @@ Keep-out
 The 250 x 250 um square in the north-east corner is left to the chip's process
 monitor. It has no rows, a hard placement blockage and routing obstructions on
 Metal1 to Metal5, and the grid puts no Metal1 to Metal5 there either. No macro
-comes near it, since the columns end 143 um west of it.
+comes near it, since the columns end 122 um west of it.
 
 Pins
 ----
@@ -279,12 +284,17 @@ middle of a row, 0.9 um clear of the rails' stacks. Metal5 is the highest
 signal layer and the rows are about 80% full, so the straps are kept few. Each
 blocks four tracks, and a pair takes 8 of every 180 Metal5 tracks (4.4%). A
 strap below 1.4 um wide needs only one cut in a via, which also fits where a
-strap ends 1.7 um under a TopMetal1 strap beside a macro.
+strap ends 1.7 um under a TopMetal1 strap beside a macro. No core strap crosses
+the 60 um channel between the two 1024x64 macros, whose 700 pins face it. The
+pair that would lie there is cut at the channel's ends, with its vias to
+TopMetal1 inside it.
 
 Over every SRAM a macro grid lays Metal5 straps (2.2 um, one pair every 40 um)
 across the upright Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), and
-joins them to TopMetal1. Over the macros only Metal5 is free for signals, so the
-Metal5 straps take 11% of it there.
+joins them to TopMetal1. The first strap stands 20 um above the macro's lower
+edge and the last at least 10 um below its upper edge, so that the wires that
+reach the pins on either edge keep a band of free Metal5. Over the macros only Metal5 is free for signals, so the
+Metal5 straps take about 10% of it there.
 
 Each supply enters at five TopMetal2 taps, 0.5 mm apart on the horizontal
 centre line, at x = 808, 1308, 1808, 2308 and 2808 um, VDD 15 um below the line

@@ -74,8 +74,11 @@ proc put_macro {name x y orientation} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   [$::block findInst $name] setPlacementStatus FIRM
 }
+# The first column stands west_channel in from the core edge. Nets between the
+# two front-end channels pass the lb2 row there as well as in the first vertical
+# channel, and the die margin alone is too narrow for them.
 proc column_x {index} {
-  expr {$::core_left + $index * ($::macro_width + $::macro_column_gap)}
+  expr {$::core_left + $::west_channel + $index * ($::macro_width + $::macro_column_gap)}
 }
 
 # Northern group: pointwise weights, wgt_load between the first two rows. The

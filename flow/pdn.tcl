@@ -49,7 +49,7 @@ add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -spacing [expr {$ro
 
 # The offset keeps every strap clear of the row ends at the macro halos and the
 # keep-out, where a strap over a stub of rail gets no via stack.
-add_pdn_stripe -grid core -layer TopMetal1 -width 15.0 -spacing 10.0 -pitch 50.0 -offset 18.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 15.0 -spacing 10.0 -pitch 50.0 -offset 41.0
 
 # Each stack blocks Metal2 to Metal5 tracks where it stands, so it is cut to three
 # cuts across, which still carries its share at about 60% of the via limit.
@@ -60,9 +60,57 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # SRAMs: Metal5 straps across their upright Metal4 supply pins, joined to TopMetal1.
 # Where a TopMetal1 strap crosses a macro edge, pdngen still carries the Metal5
 # strap under it past the edge, which flow/route.tcl deals with.
+# The first strap stands 20 um from the macro's lower edge, and the last at
+# least 10 um from its upper edge, so that wires reaching the pins on either
+# edge keep a band of free Metal5.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -halo 2.0
-add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -spacing 17.8 -pitch 40.0 -offset 10.0
+add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -spacing 17.8 -pitch 40.0 -offset 20.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# No core strap crosses the channel between the two 1024x64 macros, whose 700
+# pins face it and need all of its Metal5. The strap segments in the channel
+# and their vias up to TopMetal1 are taken out once the grid is built.
+set channel_left [expr {round(([column_x 2] - $macro_halo) * $dbu)}]
+set channel_right [expr {round(([column_x 2] + $macro_width + $macro_halo) * $dbu)}]
+set channel_bottom [expr {round(($south_first + $big_height) * $dbu)}]
+set channel_top [expr {round($south_second * $dbu)}]
+set strap_width [expr {round($metal5_width * $dbu)}]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set cut_straps 0
+set cut_vias 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set straps {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $metal5 && [$box getDY] == $strap_width &&
+          [$box yMin] >= $channel_bottom && [$box yMax] <= $channel_top &&
+          [$box xMin] < $channel_right && [$box xMax] > $channel_left} {
+        lappend straps $box
+      }
+    }
+    foreach strap $straps {
+      set pieces [list [$strap xMin] [expr {min([$strap xMax], $channel_left)}] \
+        [expr {max([$strap xMin], $channel_right)}] [$strap xMax]]
+      set low [$strap yMin]
+      set high [$strap yMax]
+      foreach box [$swire getWires] {
+        if {[$box isVia] && [$box yMin] >= $low && [$box yMax] <= $high &&
+            [$box xMin] >= $channel_left && [$box xMax] <= $channel_right} {
+          odb::dbSBox_destroy $box
+          incr cut_vias
+        }
+      }
+      odb::dbSBox_destroy $strap
+      foreach {left right} $pieces {
+        if {$right > $left} {
+          odb::dbSBox_create $swire $metal5 $left $low $right $high STRIPE
+        }
+      }
+      incr cut_straps
+    }
+  }
+}
+puts "pdn: $cut_straps core straps and $cut_vias of their vias cut at the channel between the 1024x64 macros"
