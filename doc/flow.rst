@@ -57,6 +57,17 @@ or hold misses on those wires by more than a margin (0.15 ns of setup and
 0.05 ns of hold, for the 12% of wire capacitance that sign-off adds at slow and
 takes off at fast).
 
+The route stage inserts the spare cells, routes globally, repairs setup and
+hold on the global routes, and routes globally again from the start before
+detailed routing. Global routing counts one gcell (7.2 um) around each macro
+as blocked, so that the 60 um channels between macros and the die margin keep
+their Metal2 to Metal4 capacity and the guides agree with the tracks that
+detailed routing finds there (``runs/23``). Cells that the repair on
+global routes carries more than 50 um go back to where they stood and are
+legalized there, since the repair's own legalization carried cells that an
+SRAM output drives from beside the pin edge to the far side of the macro,
+600 um of wire from the pin (``runs/23``).
+
 The stages up to the ECO round time the standard cells with the kit's
 Liberty and read one typical extraction at both corners. Sign-off times with
 the flow platform's Liberty (a different revision, whose tables differ for 11
@@ -92,7 +103,8 @@ round is routed and extracted, the SRAM outputs and the register clock pins
 are read again, and a second short round buffers any output that the new
 wires took over 85% and gives clock buffers that drive slow edges a stronger
 cell; it legalizes with the unchanged cells held in place, as the closing ECO
-does, and all cells free only where that fails (runs/22).
+does, and all cells free only where that fails or leaves cells overlapping
+(runs/22, runs/23).
 
 The round also gives a ``sg13g2_buf_4`` beside its pin to every port that
 meets logic on its net (67 ports, among them ``reg_addr``, ``reg_wdata``,

@@ -23,7 +23,11 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-set_macro_extension 2
+# The macro blockages reach one gcell (7.2 um) past each macro edge, about its
+# halo, so the channels between macros and the die margin keep their Metal2 to
+# Metal4 capacity in global routing, and the guides follow the tracks that
+# detailed routing finds there.
+set_macro_extension 1
 # A congested route can be carried on to a dirty layout with ROUTE_ALLOW_CONGESTION=1,
 # and a time limit in seconds (ROUTE_TIME_LIMIT) ends detailed routing with faults left.
 set allow_congestion [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)}]
@@ -48,8 +52,33 @@ if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+set block [ord::get_db_block]
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [$inst getLocation]
+}
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05
+
+# Cells that the repair carried more than 50 um go back to where they stood
+# and are legalized there. The repair's own legalization has carried cells
+# that an SRAM output drives from beside the pin edge of the macro to its far
+# side, where their detailed routes came out 600 um long.
+set far [expr {round(50.0 * [$block getDefUnits])}]
+set returned 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed_before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [dict get $placed_before $name] x_before y_before
+  lassign [$inst getLocation] x y
+  if {abs($x - $x_before) + abs($y - $y_before) > $far} {
+    $inst setLocation $x_before $y_before
+    incr returned
+  }
+}
+puts "route: $returned cells carried over 50 um by the repair put back"
 detailed_placement
 
 # The repaired design is routed globally again from the start, because an
