@@ -34,6 +34,14 @@ set drc_report $build_dir/reports/$close_output.drc.rpt
 set skew_prefix [expr {$close_pass == 1 ? "close_delay" : "close${close_pass}_delay"}]
 lassign [eco_slacks before] setup_slack hold_slack
 
+# Nets that an earlier route laid anew can come out longer than the repair
+# before it allowed for, so slew and load are read again on the extracted wires
+proc load_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+set load_count [load_violations]
+puts "eco: $load_count slew and load violations before"
+
 # The flow reads the endpoints that sign-off fails 0.01 to 0.27 ns below
 # sign-off in this timing (runs/19), so small margins serve.
 set setup_margin 0.05
@@ -59,6 +67,8 @@ proc close_round {round} {
   sharpen_clock_edges
   strengthen_input_paths
   eco_slacks "after the clock edges and input paths"
+  repair_design -slew_margin 5 -cap_margin 5
+  puts "eco: [load_violations] slew and load violations after repair_design"
   repair_timing -hold -hold_margin $::hold_margin
   legalize_and_route $before 1
   extract_routed $::build_dir/$::close_output.spef
@@ -66,7 +76,7 @@ proc close_round {round} {
 }
 
 set close_rounds [expr {[info exists ::env(CLOSE_ROUNDS)] ? $::env(CLOSE_ROUNDS) : 1}]
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $load_count > 0} {
   remove_fill_cells
   for {set round 1} {$round <= $close_rounds} {incr round} {
     close_round $round
@@ -80,6 +90,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
   extract_routed $build_dir/$close_output.spef
   eco_slacks after
   puts "eco: [llength [slow_clock_registers]] register clock pins slower than [expr {$clock_slew_aim * 1000}] ps at the end"
+  puts "eco: [load_violations] slew and load violations at the end"
 } else {
   file copy -force $build_dir/reports/$close_input.drc.rpt $drc_report
 }

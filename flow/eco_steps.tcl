@@ -236,7 +236,7 @@ proc reroute_changed {before} {
 # not add, resize or move are locked while the new ones are legalized, so
 # that no neighbour moves and has its nets routed anew (a rerouted scan net
 # came out 2.3 times as long in a trial of the closing ECO, runs/20); should
-# the new cells find no room that way, all are legalized as usual.
+# the new cells find no room or overlap that way, all are legalized as usual.
 set drc_report $build_dir/reports/5_eco.drc.rpt
 proc legalize_and_route {before {hold_unchanged 0}} {
   set held {}
@@ -251,7 +251,7 @@ proc legalize_and_route {before {hold_unchanged 0}} {
     }
     puts "eco: [llength $held] unchanged cells held in place for legalization"
   }
-  set failed [catch {detailed_placement} message]
+  set failed [catch {detailed_placement; check_placement} message]
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -261,8 +261,8 @@ proc legalize_and_route {before {hold_unchanged 0}} {
     }
     puts "eco: legalization with the unchanged cells held failed ($message); all cells legalized"
     detailed_placement
+    check_placement
   }
-  check_placement
   release_sram_buffers
   reroute_changed $before
   # An incremental route left with some overflow goes on to detailed routing,
