@@ -35,7 +35,12 @@ set skew_prefix [expr {$close_pass == 1 ? "close_delay" : "close${close_pass}_de
 lassign [eco_slacks before] setup_slack hold_slack
 
 # Nets that an earlier route laid anew can come out longer than the repair
-# before it allowed for, so slew and load are read again on the extracted wires
+# before it allowed for, so slew and load are read again on the extracted
+# wires. They are held to the cell library's limits, as sign-off holds them.
+# The constraints' tighter transition limit serves the stages before, whose
+# setup repair follows their buffering; here buffers for it strung the core
+# reset's nets into chains that missed recovery by 6 ns (runs/23).
+set_max_transition 100.0 [current_design]
 proc load_violations {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
