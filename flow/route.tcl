@@ -52,33 +52,10 @@ if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-set block [ord::get_db_block]
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [$inst getLocation]
-}
+set placed_before [cell_locations]
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05
-
-# Cells that the repair carried more than 50 um go back to where they stood
-# and are legalized there. The repair's own legalization has carried cells
-# that an SRAM output drives from beside the pin edge of the macro to its far
-# side, where their detailed routes came out 600 um long.
-set far [expr {round(50.0 * [$block getDefUnits])}]
-set returned 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed_before $name] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  lassign [dict get $placed_before $name] x_before y_before
-  lassign [$inst getLocation] x y
-  if {abs($x - $x_before) + abs($y - $y_before) > $far} {
-    $inst setLocation $x_before $y_before
-    incr returned
-  }
-}
-puts "route: $returned cells carried over 50 um by the repair put back"
+return_cells_across_macros $placed_before
 detailed_placement
 
 # The repaired design is routed globally again from the start, because an

@@ -229,6 +229,61 @@ proc route_time_options {} {
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Cells that a timing repair carries across a macro go back to where they
+# stood, with their new size, for legalization to settle. The repair's own
+# legalization has carried cells beside an SRAM's pin edge, in rows that were
+# full, to the far side of the macro, where their routes came out 600 um long
+# (runs/23).
+proc cell_locations {} {
+  set locations [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  return $locations
+}
+
+proc crosses_macro {x0 y0 x1 y1 macro_boxes} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set steps [expr {max(1, $length / 2000)}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / $steps}]
+    foreach box $macro_boxes {
+      lassign $box left bottom right top
+      if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc return_cells_across_macros {locations} {
+  set block [ord::get_db_block]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set returned 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $locations $name] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [dict get $locations $name] x_before y_before
+    lassign [$inst getLocation] x y
+    if {($x != $x_before || $y != $y_before) && [crosses_macro $x_before $y_before $x $y $macro_boxes]} {
+      $inst setLocation $x_before $y_before
+      incr returned
+    }
+  }
+  puts "repair: $returned cells carried across a macro put back"
+  return $returned
+}
+
 # Router faults and antenna nets of a routed stage for the CI gate, in the form
 # of the floorplan check, from STAGE.drc.rpt of its detailed route
 proc write_route_checks {stage_base} {
