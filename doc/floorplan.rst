@@ -132,11 +132,11 @@ two columns and 281 um in the third, and it opens into the east strip.
 
 Rows are cut 6 um short of each macro edge, and fill the channels between the
 macro columns. West of the first column the core margin and the 20 um channel
-form a 30 um strip without rows. About 120 of the nets between the two
-front-end channels are shorter past the west end of the ``lb2`` row than
-through the first vertical channel, and the router lays them there. With the
-macros flush with the core edge only the 10 um die margin was left for them,
-and most of the router's faults gathered in it (``runs/22``). Where the vertical channels pass the row of ``lb2``, ``lb3`` and
+form a 30 um strip without rows for wires. Of the nets between the two
+front-end channels, about 120 are shorter past the west end of the ``lb2``
+row than through the first vertical channel. With the macros flush with the
+core edge, the router laid 67 of them in the 10 um die margin, and a third
+of its faults gathered there (``runs/22``). Where the vertical channels pass the row of ``lb2``, ``lb3`` and
 ``big1``, and from the upper partial-sum row up to the top of the second weight
 row, they have placement blockages. Most wires between the front-end channels,
 and between the ``wgt_load`` channel, the read channel and the band, cross

@@ -55,7 +55,11 @@ Every routed stage times the layout on its own extraction, which
 the timer sees no extracted wires before that. The ECO round runs when setup
 or hold misses on those wires by more than a margin (0.15 ns of setup and
 0.05 ns of hold, for the 12% of wire capacitance that sign-off adds at slow and
-takes off at fast).
+takes off at fast). It repairs slew and load, not setup or hold: in the full
+rows beside lb2's pin edge its setup and hold repair resized 22 cells, which
+the repair's legalization carried to the far side of the macro, and setup
+then missed by 1.1 ns (``runs/23``). Setup and hold are left to the closing
+ECO, which legalizes with the unchanged cells held.
 
 The route stage inserts the spare cells, routes globally, repairs setup and
 hold on the global routes, and routes globally again from the start before
@@ -63,7 +67,7 @@ detailed routing. Global routing counts one gcell (7.2 um) around each macro
 as blocked, so that the 60 um channels between macros and the die margin keep
 their Metal2 to Metal4 capacity and the guides agree with the tracks that
 detailed routing finds there (``runs/23``). Cells that the repair on
-global routes carries more than 50 um go back to where they stood and are
+global routes carries across a macro go back to where they stood and are
 legalized there, since the repair's own legalization carried cells that an
 SRAM output drives from beside the pin edge to the far side of the macro,
 600 um of wire from the pin (``runs/23``).
@@ -91,8 +95,7 @@ on the first one's routed layout, to mend what that route moved
 (``runs/21``).
 
 The ECO round, for its part, takes the buffers off the failing paths, so that
-``repair_design`` buffers those nets afresh as trees, repairs setup and hold,
-legalizes, and routes again the nets of every cell that is new, resized or
+``repair_design`` buffers those nets afresh as trees, and legalizes, and routes again the nets of every cell that is new, resized or
 moved. It also runs when an SRAM output carries more than 85% of the macro's
 64 fF limit, because ``repair_design`` leaves the nets of macro pins alone. Each
 such output gets a ``sg13g2_buf_4`` on the row site nearest its pin, held there

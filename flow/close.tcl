@@ -36,10 +36,12 @@ lassign [eco_slacks before] setup_slack hold_slack
 
 # Nets that an earlier route laid anew can come out longer than the repair
 # before it allowed for, so slew and load are read again on the extracted
-# wires. They are held to the cell library's limits, as sign-off holds them.
-# The constraints' tighter transition limit serves the stages before, whose
-# setup repair follows their buffering; here buffers for it strung the core
-# reset's nets into chains that missed recovery by 6 ns (runs/23).
+# wires, against the cell library's limits as sign-off reads them, and a
+# round runs where any is over. The constraints' tighter transition limit
+# serves the stages before. The round itself buffers nothing for them:
+# repair_design here strung the core reset's nets into chains that missed
+# recovery by 6 ns, and legalizing its buffers in the full rows carried cells
+# hundreds of microns (runs/23).
 set_max_transition 100.0 [current_design]
 proc load_violations {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
@@ -72,8 +74,6 @@ proc close_round {round} {
   sharpen_clock_edges
   strengthen_input_paths
   eco_slacks "after the clock edges and input paths"
-  repair_design -slew_margin 5 -cap_margin 5
-  puts "eco: [load_violations] slew and load violations after repair_design"
   repair_timing -hold -hold_margin $::hold_margin
   legalize_and_route $before 1
   extract_routed $::build_dir/$::close_output.spef

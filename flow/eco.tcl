@@ -7,7 +7,11 @@ source flow/eco_steps.tcl
 lassign [eco_slacks before] setup_slack hold_slack
 
 # The sign-off extraction gives the slow corner 12% more wire capacitance than
-# the flow's, and the fast corner 12% less, so the round keeps these margins.
+# the flow's, and the fast corner 12% less, so the round runs within these
+# margins. Its repair is electrical only. Setup and hold repair here resized
+# cells in the full rows beside lb2's pin edge, and their legalization
+# carried them across the macro (runs/23), so setup and hold are left to the
+# closing ECO, timed as sign-off times, with the unchanged cells held.
 set setup_margin 0.15
 set hold_margin 0.05
 
@@ -64,8 +68,6 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $sram
   eco_slacks "after the clock chains"
 
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
   legalize_and_route $before
   extract_routed $build_dir/5_eco.spef
   eco_slacks "after the first route"
