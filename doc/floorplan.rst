@@ -338,11 +338,17 @@ row, six strap pitches further east, puts the last tap beside the strip and
 brings the worst estimates down to the last row of the table (VSS was not read
 in that analysis).
 
-On the final layout of runs/22 (which does not close), sign-off's static
-analysis at the workload's activity (``signoff run --only grid,ir``,
-216 mW) reads a worst drop of 9.94 mV (0.83%) on VDD and 10.9 mV (0.90%) on
-VSS, within the specification's 1.6%, and ``grid`` passes. On the currents
-of that analysis ``scripts/current_density.py`` reads the worst segment at
-63.9% of the technology LEF's DC limit, a VSS Metal5 core strap at x = 734
-to 771 um beside the first tap; Metal1 rails reach 60.0% and the rails' via
-stacks 14.7%.
+On the final layout of runs/23, sign-off's static analysis at the
+workload's activity (the whole sign-off run, 208 mW) reads a worst drop of
+11.1 mV (0.92%) on VDD and 8.3 mV (0.69%) on VSS, within the specification's
+1.6%, and ``grid`` passes. On the currents of that analysis
+``scripts/current_density.py`` reads the worst segment at 96.1% of the
+technology LEF's DC limit, above the project's aim of 70%: 18.2 mA through
+a segment of VDD TopMetal1 1.26 um wide from x = 776 to 781 um, on the row
+of a Metal5 core strap pair (y = 1151 um) under the first tap (x = 748 to
+868 um). The VDD Metal5 strap west of it (x = 732 to 769 um) reads 75.6% and
+the Metal1 rails 59.6%. Why the analysis puts that much current through
+this segment was not read further. On the layout of runs/22, with
+the TopMetal1 straps 23 um further west, the worst was 63.9%; their offset
+changed in runs/23 to keep them clear of the row ends beside the shifted
+macro columns.

@@ -65,7 +65,7 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_gcells,drc,cell_
 20g,working tree,20d with x4 buffers and inverters on every late path (route at its time limit),-0.771,,0.026,,10,,,20-leaf-chains-input-paths.rst
 20d,907efa3,whole sign-off (SIGNOFF FAIL: exceptions read an edited constraints file; slack and rtl open; 26 passed),-0.097,-0.097,0.060,,0,2.470,,20-leaf-chains-input-paths.rst
 20d,907efa3,sign-off --only exceptions on the untouched files (passed),,,,,,,,20-leaf-chains-input-paths.rst
-21f,bc47d3f,closing ECO pass 1 (sign-off --only slack,electrical: 4 SRAM reads miss),-0.024,-0.072,0.059,,,2.470,,21-late-path-sizes.rst
+21f,bc47d3f,"closing ECO pass 1 (sign-off --only slack,electrical: 4 SRAM reads miss)",-0.024,-0.072,0.059,,,2.470,,21-late-path-sizes.rst
 21g,05912c1,whole sign-off (SIGNOFF OPEN: rtl open; 28 passed),0.013,0.0,0.056,,0,2.470,,21-late-path-sizes.rst
 22a,e752702,route stage; taps centred; no repair_design in the route stage (detailed route at its 1800 s limit),-0.93,-5.16,-0.04,,1259,,120854,22-register-port-grid-views.rst
 22b,22b671b,route stage; taps 300 um east (detailed route at its 1800 s limit),-0.17,-0.27,0.01,,1638,,120854,22-register-port-grid-views.rst
@@ -77,3 +77,14 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_gcells,drc,cell_
 22t,working tree,trial: 22b's first closing pass with three rounds of antenna repair on detailed routes (4 antenna nets),,,,,48,,120854,22-register-port-grid-views.rst
 22t,working tree,trial: route stage with routing obstructed in the west margin (stopped),,,,,189031,,120854,22-register-port-grid-views.rst
 22t,working tree,trial: global route with the south channels 90 um wide (13% of the die over capacity),,,,,,,120854,22-register-port-grid-views.rst
+23a,working tree,route stage; new floorplan; macro blockages two gcells (stopped in detailed route),,,,,1985,,120854,23-route-convergence.rst
+23b,working tree,route stage; new floorplan; one gcell (detailed route 180 s; cells carried across lb2),-1.54,,-0.07,,0,,120854,23-route-convergence.rst
+23c,working tree,route stage; runs/22 floorplan; one gcell (stopped in detailed route),,,,,94417,,120854,23-route-convergence.rst
+23d,c6d6072,route stage; new floorplan; one gcell; cells carried across a macro put back (detailed route 204 s),-0.036,-0.17,-0.093,,0,,120854,23-route-convergence.rst
+23d,c6d6072,sign-off --only slack electrical on the route stage,-0.150,-0.150,-0.154,,,,,23-route-convergence.rst
+23e,working tree,ECO round with setup and hold repair (flow's extraction),-1.232,,0.066,,0,,120854,23-route-convergence.rst
+23f,a85594b,ECO round with electrical repair only (flow's extraction),-0.091,,-0.004,,0,,120854,23-route-convergence.rst
+23f,a85594b,closing ECO pass 1 (timed as sign-off times),-0.961,,0.050,,0,,120854,23-route-convergence.rst
+23f,a85594b,closing ECO pass 2,-0.962,,0.056,,0,,120854,23-route-convergence.rst
+23f,a85594b,final (flow timed as sign-off),-1.098,-1.6,0.058,,0,2.445,120854,23-route-convergence.rst
+23f,a85594b,sign-off --only slack electrical on the final,-0.858,-1.261,0.041,,,,,23-route-convergence.rst

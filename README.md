@@ -11,47 +11,47 @@ block. The design holds 24 SRAM macros and about 121,000 cells after synthesis.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the final layout of `runs/22` (flow of `0a4c5f9`),
+The picture shows the final layout of `runs/23` (flow of `a85594b`),
 Metal1 to Metal3: the 24 SRAMs in three columns with channels between them,
 the pointwise weights in the north, the partial sums around the central
 array band, the line buffers in the south, the logic in the channels and the
 east strip, and the keep-out in the north-east corner.
 
-**Status: not signed off; the layout does not close.** The figures are those
-of the layout that the flow of `0a4c5f9` built (`runs/22`, `THREADS=7`;
-later commits change comments, records and, in `b575f4f`, move a repeated
-loop of the ECO stages into one proc). After the closing ECO, 54
-router faults and 2 antenna nets are left. Sign-off's `--only slack,electrical`
-run on the final layout fails: setup -0.072 ns on 3 endpoints, hold
--0.030 ns on 2, and the slew or load of three repair cells. Sign-off `grid`
-and `ir` pass (worst static drop 0.90%, against the specification's 1.6%).
-The whole sign-off was not run on this layout, since it would fail on the
-router faults. The whole sign-off of `runs/21` (`SIGNOFF OPEN`, 28
-checks passed, `rtl` open) was on the earlier RTL and grid and no longer
-describes the block.
+**Status: not signed off (`SIGNOFF OPEN`).** The figures are those of the layout
+that the flow of `a85594b` builds with `THREADS=7` (`runs/23`; later commits
+change only the thread count of CI, records, documents and the pending list). Every routed stage
+ends with no router fault and no antenna net. Setup misses by 0.858 ns at
+sign-off on two endpoints, behind one buffer that the ECO round's repair
+carried across lb2, and one load and a few slews are over their limits
+(below). Hold is met in every mode and corner.
 
-Changes since `runs/21`, each with its reason in the commit and in `runs/22`:
+Changes since `runs/22`, each with its reason in the commit and in `runs/23`:
 
-- `fin_rx` keeps `fin_tready` low from the layer's last input beat until the
-  next START, so a source may queue the next layer right behind the last row
-  (the workload run queues layer_b so and fails on the earlier RTL).
-- `reg_bank` samples `rst_core_n` through a synchronizer, so the core reset
-  reaches no register of `clk_reg` but that synchronizer's first stage
-  (crossings check), and a STATUS write raised before a core reset ended can
-  no longer clear the `CFG_LOST` that the reset set (reset_core run and the
-  register-port unit bench).
-- The power grid runs on Metal5 and TopMetal1 over the Metal1 rails, and
-  TopMetal2 carries only the ten supply taps, on the centre line at x = 808
-  to 2808 um.
-- `make views` writes the timing models and SDC in the modes func, shift
-  and capture, each corner in a session of its own.
-- The route stage leaves slew and load repair to the ECO round; every ECO
-  route carries on past global-route overflow; the ECO round's second route
-  holds the unchanged cells; the closing ECO repairs antennas on the detailed
-  routes.
-- `eco/supply_taps.tcl`, the ECO that moved the taps of a routed layout, is
-  kept in the tree outside the build and CI; it runs on layouts of the flow
-  at `1c03d31` (target `supply-taps-eco` of `tools/flow.mk` at `dd9da2e`).
+- Global routing counts one gcell (7.2 um) around each macro as blocked
+  instead of two, so that the 60 um channels and the die margin keep their
+  capacity and the guides agree with detailed routing, which now ends with
+  no fault in 3 to 4 minutes (1,638 faults at the 1,800 s limit before).
+- Floorplan: the macro columns stand 20 um in from the west core edge; the
+  SRAM straps leave 20 um of Metal5 free above each macro's lower edge; no
+  core strap crosses the channel between the 1024x64 macros.
+- The route stage puts back every cell that its repair's legalization
+  carried across a macro (six, which it had moved from beside lb2's pin edge
+  to the far side of the macro).
+- The ECO round repairs slew and load only, and the closing ECO no longer
+  calls `repair_design`: in the full rows beside lb2 their repairs resized
+  cells that legalization then carried across the macro.
+- The layout tool's own options stand in `tools/pnr_options.tcl`; CI builds
+  with `THREADS=7`.
+
+The RTL and flow mends that `runs/22` records stand: `fin_rx` closes `fin_tready` after the layer's last input beat;
+`reg_bank` samples `rst_core_n` through a synchronizer and a STATUS write
+raised before a core reset ended no longer clears `CFG_LOST`; views and SDC
+are written by mode (func, shift, capture); the grid runs on Metal5 and
+TopMetal1 over the Metal1 rails, with TopMetal2 only at the ten supply
+taps. `eco/supply_taps.tcl`, the ECO that moved the taps of a routed layout,
+is kept in the tree outside the build and CI; it runs on layouts of the
+flow at `1c03d31` (target `supply-taps-eco` of `tools/flow.mk` at
+`dd9da2e`).
 
 ## What is closed and what is open
 
@@ -61,15 +61,14 @@ Closed:
   results (`doc/design_review.rst`).
 - Reference, schedule and cycle models, test cases, unit benches and the
   self-checking testbench with eleven sign-off runs; lock, design, bench,
-  coverage and mutants pass on the RTL of this layout (`signoff run --only
-  lock,design,bench,coverage,mutants`, runs/22).
+  coverage, mutants and gatesim pass in the whole sign-off of `runs/23`.
 - RTL frozen at commit `855638f`, with three later changes, each with its
   failing test or check in `doc/specification.rst`: `fout_tx` (runs/12),
   `fin_rx`, and `reg_bank` with `ctrl_regs` (runs/22).
 - The outline, derived from the placed area of the frozen RTL
   (`doc/floorplan.rst`).
-- Crossings: the check lists every crossing with a scheme on the floorplan
-  netlist of this RTL (`--only crossings`, runs/22).
+- Routing: no router fault and no antenna net in any routed stage
+  (`runs/23`).
 - The flow from synthesis through scan, clock trees, spare cells, routing,
   antenna repair, decap, the ECO round on extracted wires, the closing ECO
   timed as sign-off times (two passes), metal fill, the merged GDS and its
@@ -81,41 +80,33 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- Routing: detailed routing leaves faults in every routed stage (1,638 after
-  the route stage at its time limit, 54 at the end), most of them Metal5
-  shorts where more nets than tracks meet, in the 10 um die margin west of
-  lb2 and at the pin edge of the upper 1024x64 macro. Global routing puts
-  10% of the die over capacity. The trials at global route in `runs/22`
-  moved the overflow elsewhere, so the floorplan's channels at those spots
-  need room. The ECO round leaves 222 antenna nets, which the closing ECO
-  brings down to 2.
-- Timing of the final layout: the flow reads setup -0.241 ns on an SRAM
-  write path through repair inverters that later routes loaded, and hold
-  -0.034 ns from the port `wgt_tdata[20]`. Sign-off reads setup -0.072 ns
-  and hold -0.030 ns, and the slew at `hold57/A` and the loads of `hold56`
-  and `rebuffer5136` over their limits. The closing ECO does no slew or load
-  repair on the nets that it routes again.
-- Utilization is 76.7% placed and 81.3% final, against 62%.
-- Sign-off `rtl`: listed as a fault of the check (`runs/17` to `runs/22`).
+- Timing of the final layout: setup -0.858 ns at sign-off on two endpoints
+  (-1.098 ns as the flow times it), from `u_row_sched.fire_valid[3]` to a
+  fusion register, through a gate that drives 0.30 pF to a buffer that the
+  ECO round's `repair_design` resized and its legalization carried from the
+  full row beside lb2's pin edge to the far side of lb2. Sign-off
+  `electrical` fails on that net's load (303 fF against 300) and slews, and
+  on the slew at three data inputs of lb2 at typ and fast, whose hold
+  buffers the closing ECO's legalization placed far away. The rows of the
+  upper front-end channel are 93 to 99% full; the channel needs room, or the
+  repairs a legalization that keeps a cell on its side of the macro.
+- Grid current density: `make current-density` reads 96.1% of the
+  technology LEF's DC limit in a TopMetal1 segment under the first tap,
+  against the project's aim of 70% (63.9% on the layout of `runs/22`); the
+  static drop passes (0.92%).
+- Utilization is 77.4% placed and 81.2% final, against 62%.
+- Sign-off `rtl`: listed as a fault of the check (`runs/17` to `runs/23`).
   The equivalence checker's strict proof of the final netlist against the
   RTL stands in.
-- The whole sign-off was not run on this layout. A clean-clone CI run of
-  `6c7eef0` (same flow, `THREADS=8`, 2 h 27 min) passed all its gates, with
-  its own figures: 38 router faults and no antenna net after the closing
-  ECO, final setup -0.167 ns as the flow times it, hold met. Later commits
-  change comments, the pending list and records, and `b575f4f` moves the
-  fill-cell removal of the ECO stages into one proc (checked alone on the
-  final layout's database); they were not run through CI before landing.
 
-Run on this layout (`runs/22`): sign-off `grid` and `ir` (pass: worst
-static drop 0.83% on VDD and 0.90% on VSS; the own current-density check
-reads 63.9% of the limit) and `slack`, `electrical` (fail, above, with rows
-in `signoff/pending`); the SRAM pin timing script on those parasitics (fails
-setup at the SRAM inputs, -0.040 ns at `A_DIN[10]` of `g_param_sram[0]`,
-one of sign-off's three setup misses; the other items pass); `make
-check-layout` (all items but utilization pass); `make scan-sim` and `make
-equivalence` (both pass); `make views` (all six mode and corner sessions
-wrote their files).
+Whole sign-off of the final layout (`runs/23`, signoff 1.6d, `-j 12`):
+`SIGNOFF OPEN`, 26 checks pass (DRC with the main deck and every density rule, the kit's extra rules being off at this size; LVS, antenna, routing, grid, IR with a worst static drop of 0.92% at 208 mW, equivalence, gate-level simulation, crossings, clocks, corners and the rest); open: `slack` and `electrical` (above) and `rtl` (the check's fault), each with its row in `signoff/pending`. Own checks on it: `make check-layout` (all items
+but utilization pass), `make scan-sim` and `make equivalence` (pass), `make
+macro-pin-timing` on the sign-off's parasitics (pass, setup at the SRAM outputs +0.182 ns at slow, hold at their inputs +0.268 ns at fast),
+`make views` (all six mode and corner sessions wrote their files) and `make
+current-density` (fails, above). A clean clone of `36d5027` ran `.ci/run`
+with an empty HOME in 40 minutes and passed every gate, with the same
+`6_final.def` bytes.
 
 ## Using the repository
 
