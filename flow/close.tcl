@@ -36,18 +36,17 @@ lassign [eco_slacks before] setup_slack hold_slack
 
 # Nets that an earlier route laid anew can come out longer than the repair
 # before it allowed for, so slew and load are read again on the extracted
-# wires, against the cell library's limits as sign-off reads them, and a
-# round runs where any is over. The constraints' tighter transition limit
-# serves the stages before. The round itself buffers nothing for them:
-# repair_design here strung the core reset's nets into chains that missed
-# recovery by 6 ns, and legalizing its buffers in the full rows carried cells
-# hundreds of microns (runs/23).
+# wires, against the cell library's limits as sign-off reads them, at the
+# start and the end of the stage. The constraints' tighter transition limit
+# serves the stages before. The stage buffers nothing for them: repair_design
+# here strung the core reset's nets into chains that missed recovery by 6 ns,
+# and legalizing its buffers in the full rows carried cells hundreds of
+# microns (runs/23).
 set_max_transition 100.0 [current_design]
 proc load_violations {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
-set load_count [load_violations]
-puts "eco: $load_count slew and load violations before"
+puts "eco: [load_violations] slew and load violations before"
 
 # The flow reads the endpoints that sign-off fails 0.01 to 0.27 ns below
 # sign-off in this timing (runs/19), so small margins serve.
@@ -81,7 +80,7 @@ proc close_round {round} {
 }
 
 set close_rounds [expr {[info exists ::env(CLOSE_ROUNDS)] ? $::env(CLOSE_ROUNDS) : 1}]
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $load_count > 0} {
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
   remove_fill_cells
   for {set round 1} {$round <= $close_rounds} {incr round} {
     close_round $round
