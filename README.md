@@ -19,7 +19,7 @@ east strip, and the keep-out in the north-east corner.
 
 **Status: not signed off (`SIGNOFF OPEN`).** The figures are those of the layout
 that the flow of `a85594b` builds with `THREADS=7` (`runs/23`; later commits
-change only the thread count of CI, records, documents and the pending list). Every routed stage
+change the thread count of CI, records, documents and the pending list, and in `42d070e` when the closing ECO starts a round, which leaves this layout's closing passes the same bytes, checked by running them again). Every routed stage
 ends with no router fault and no antenna net. Setup misses by 0.858 ns at
 sign-off on two endpoints, behind one buffer that the ECO round's repair
 carried across lb2, and one load and a few slews are over their limits
