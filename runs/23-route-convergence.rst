@@ -189,7 +189,10 @@ VDD TopMetal1 segment under the first tap, against the project's aim of 70%
 CI: a clean clone of ``36d5027`` ran ``.ci/run`` (empty HOME,
 ``THREADS=7``) in 40 minutes, beside the sign-off run, and passed every
 gate; its ``5_route.def`` and ``6_final.def`` are the same bytes as those
-of this record.
+of this record. With ``42d070e``, where slew and load alone no longer start
+a closing round, both closing passes were run again from this ECO round
+(``THREADS=7``): ``5_close1.def`` and ``5_close.def`` came out the same
+bytes.
 
 Open
 ----
