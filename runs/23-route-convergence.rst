@@ -192,7 +192,8 @@ gate; its ``5_route.def`` and ``6_final.def`` are the same bytes as those
 of this record. With ``42d070e``, where slew and load alone no longer start
 a closing round, both closing passes were run again from this ECO round
 (``THREADS=7``): ``5_close1.def`` and ``5_close.def`` came out the same
-bytes.
+bytes. A clean clone of ``f812d88`` then ran ``.ci/run`` alone in 32 minutes
+and passed every gate, again with the same ``6_final.def``.
 
 Open
 ----

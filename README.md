@@ -104,9 +104,10 @@ Whole sign-off of the final layout (`runs/23`, signoff 1.6d, `-j 12`):
 but utilization pass), `make scan-sim` and `make equivalence` (pass), `make
 macro-pin-timing` on the sign-off's parasitics (pass, setup at the SRAM outputs +0.182 ns at slow, hold at their inputs +0.268 ns at fast),
 `make views` (all six mode and corner sessions wrote their files) and `make
-current-density` (fails, above). A clean clone of `36d5027` ran `.ci/run`
-with an empty HOME in 40 minutes and passed every gate, with the same
-`6_final.def` bytes.
+current-density` (fails, above). Clean clones of `36d5027` (beside the
+sign-off run, 40 minutes) and `f812d88` (alone, 32 minutes) ran `.ci/run`
+with an empty HOME and passed every gate, each with the same `6_final.def`
+bytes.
 
 ## Using the repository
 
