@@ -465,7 +465,7 @@ mbist"`` adds them. The timing model leaves out exceptions with ``-through``
 or ``-to``, and the tool says so. In func these are the bounds between the two
 clocks, so the model can be tighter than the SDC on paths between them.
 
-The rule was run on the final layout of runs/22, which does not close (its
-router faults and timing misses are in ``signoff/pending``): all six sessions
-finished and wrote every file of the table. Views of a closed layout have not
+The rule was run on the final layout of runs/23, whose setup and
+electrical misses are in ``signoff/pending``: all six sessions finished and
+wrote every file of the table. Views of a layout that signs off have not
 been written yet.

@@ -53,6 +53,27 @@ is kept in the tree outside the build and CI; it runs on layouts of the
 flow at `1c03d31` (target `supply-taps-eco` of `tools/flow.mk` at
 `dd9da2e`).
 
+## Targets and results
+
+Every figure is from the layout of the flow at `a85594b` (`runs/23`,
+`THREADS=7`), the whole sign-off run on it (signoff 1.6d) or the own checks
+named; the target is the specification's.
+
+| item | target | result | from |
+|---|---|---|---|
+| clock `clk_core` | 130 MHz (7.692 ns) | setup -0.858 ns at slow on 2 endpoints (open) | sign-off `slack`, runs/23 |
+| hold | met in every mode and corner | +0.041 ns | sign-off `slack`, runs/23 |
+| layer cycles | at most 230,000 | 229,212 | sign-off `bench`, runs/23 |
+| static IR drop | at most 1.6% | 0.92% VDD, 0.69% VSS at 208 mW | sign-off `ir`, runs/23 |
+| DRC, LVS, antenna, routing | clean | pass | sign-off, runs/23 |
+| slew, load, fanout | within the library limits | 1 load and 9 slews over (open) | sign-off `electrical`, runs/23 |
+| die area | at most 7 mm2, 1.3:1 | 6.997 mm2, 3,016 x 2,320 um | `make check-floorplan`, runs/23 |
+| utilization | 62% within 5 points | 77.4% placed, 81.2% final (open) | `make check-floorplan`, `make check-layout`, runs/23 |
+| grid current density | at most 70% of the DC limit (project's aim) | 96.1% (open) | `make current-density`, runs/23 |
+| cells after synthesis | about 100,000 | 120,854 | synthesis, runs/22 and runs/23 |
+| equivalence with the RTL | proved | pass (278 s) | `make equivalence`, runs/23 |
+| scan shift | every chain | pass, 8 chains of 2,327 or 2,328 flops | `make scan-sim`, runs/23 |
+
 ## What is closed and what is open
 
 Closed:
