@@ -87,6 +87,8 @@ reset                  effect
                        also a synchronized copy of ``rst_reg_n``, which clears
                        ``xfer_ack`` but never a configuration register. A write that the
                        core had already seen is carried out whole, otherwise not at all.
+                       The flag is also set after ``rst_reg_n`` until ``rst_core_n`` has
+                       been sampled high.
 ``rst_core_n`` alone   Every core register is cleared, ``CFG_LOST`` is set and
                        ``WGT_VALID`` is cleared. ``reg_bank`` samples ``rst_core_n``
                        through a ``sync_bit``, and a flag is set from the second or third
@@ -94,9 +96,8 @@ reset                  effect
                        release. While it is set ``reg_bank`` neither starts nor
                        acknowledges a transfer. A pending request is carried out once the
                        flag clears.
-both                   Both sides start idle. The flag is also set after ``rst_reg_n``
-                       until ``rst_core_n`` has been sampled high. The first request after
-                       the later release is served normally.
+both                   Both sides start idle. A request raised while the flag is set
+                       waits for it and is stale.
 =====================  ===================================================================
 
 The flag drops ``xfer_req`` while the core is still in reset. If the core
@@ -119,7 +120,7 @@ stale until the host lowers ``reg_req``, and the mark goes to the core with
 the held fields. The core carries out a stale write but does not let it clear
 ``CFG_LOST``, because the host raised it before it could know of the reset.
 After a core reset ``CFG_LOST`` therefore reads 1 until a STATUS write clears
-it. A write raised 100 ns or more after ``rst_core_n`` rises always can, and
+it. A write raised 100 ns or more after both resets have risen always can, and
 one raised earlier may be stale. Since the flag is also
 set after ``rst_reg_n``, a request held through a reset of the register port
 is stale too.
