@@ -47,19 +47,16 @@ A normal transfer goes like this, counted in edges of each clock:
    cycle it carries out the access (write or read, with the refusal rules of
    ``interface.rst``), captures the read value in ``xfer_rdata`` and raises
    ``xfer_ack``.
-4. ``reg_bank`` sees the acknowledge four or five ``clk_reg`` edges later,
-   through its synchronizer and two delay stages, copies ``xfer_rdata`` into
-   ``reg_rdata`` and raises ``reg_ack``. The delay stages are explained under
-   Resets.
+4. ``reg_bank`` sees the acknowledge two or three ``clk_reg`` edges later,
+   copies ``xfer_rdata`` into ``reg_rdata`` and raises ``reg_ack``.
 5. The host lowers ``reg_req``. ``reg_bank`` lowers ``xfer_req``, the core
    lowers ``xfer_ack``, and ``reg_bank`` lowers ``reg_ack`` once it sees the
    acknowledge fall.
 
 From the ``clk_reg`` edge at which the host raises ``reg_req``, ``reg_ack``
-rises seven or eight ``clk_reg`` edges later (140 to 160 ns at 50 MHz; 46% and
-54% of 23,515 transfers in the unit bench), and nine at most when a
-synchronizer settles late. With a host that answers in
-the next cycle the whole four-phase cycle takes about 300 to 340 ns.
+rises five or six ``clk_reg`` edges later in the unit bench (100 to 120 ns at
+50 MHz), and seven at most when a synchronizer settles late. With a host that
+answers in the next cycle the whole four-phase cycle takes 220 to 260 ns.
 
 ``reg_bank`` keeps its state in the two output registers, ``{xfer_req, reg_ack}``:
 
@@ -109,11 +106,7 @@ the host already counts that write as done. An acknowledge that reaches
 ``reg_bank`` before the flag, in the first two or three ``clk_reg`` edges of
 the reset, is for an access that the core carried out before the reset, and
 it is taken. The reset then clears what that write set, and ``CFG_LOST``
-tells the host so. The acknowledge passes two delay stages after its
-synchronizer, so one that was still in the synchronizer when the reset began
-reaches the handshake no earlier than the flag, which then holds it off.
-Only an acknowledge that had left the synchronizer before the reset can be
-taken, at the first three ``clk_reg`` edges of the reset at most.
+tells the host so.
 
 A request that is high at a ``clk_reg`` edge while the flag is set is marked
 stale until the host lowers ``reg_req``, and the mark goes to the core with
@@ -203,7 +196,8 @@ bench                   checks
                         of a STATUS write of 0x7E and of 0x04, STATUS writes raised during
                         a core reset and held through ``rst_reg_n`` (``CFG_LOST`` stays
                         set), and writes raised 100 ns after the release (it clears);
-                        ``reg_ack`` seven to nine edges after ``reg_req``
+                        ``reg_ack`` five to seven edges after ``reg_req``, and the
+                        four-phase cycle in 220 to 260 ns
 ``tb_fin_rx``           first-beat rule, tag errors (one ``err_tag`` per bad beat), a full
                         FIFO with a slow consumer, leftover beats at ``START``, a core reset
                         in mid-layer
