@@ -1,9 +1,9 @@
 Implementation flow of bifpn_neck
 =================================
 
-``make`` takes the RTL in ``rtl/`` through synthesis, floorplan, placement,
-clock tree synthesis, routing, the ECO stage, fill and the GDS merge, one stage
-at a time. Each stage starts from the DEF that
+``make`` takes the frozen RTL in ``rtl/`` through synthesis, floorplan, placement,
+clock tree synthesis, routing, the ECO stages, fill and the GDS merge, one stage
+at a time, and then applies the ECO of ``eco/`` to that routed layout (below). Each stage starts from the DEF that
 the stage before it wrote, so a change to one script reruns that stage and the
 ones after it. All results go to ``build/flow`` (a link to
 ``/var/cache/bifpn_build``), and nothing there is committed. The tools behind
@@ -41,7 +41,17 @@ target                   writes                                  what it does
 ``check-layout``         ``build/flow/check_layout.log``         decap, spare cells, utilization, keep-out
 ``views``                ``build/flow/views/``                   Liberty of each mode at slow and fast, SDC
                                                                  of each mode, LEF, SPEF, netlist
-``signoff``              ``build/signoff/bifpn_neck``            the whole sign-off and the own layout checks
+``eco-src``              ``build/eco/src``                       ``rtl/``, ``tb/`` and ``tests/`` with the
+                                                                 patches of ``eco/`` applied
+``eco-synth``            ``build/eco/synth/bifpn_neck.v``        synthesis of the patched RTL, the netlist
+                                                                 that sign-off proves the ECO layout against
+``eco-layout``           ``build/eco/bifpn_neck.gds``            the ECO on ``5_close.def`` (``5_eco.def``),
+                                                                 metal fill (``6_final.def``), GDS
+``eco-timing``           ``build/eco/reports/6_final.timing``    extracted setup and hold of the ECO layout
+``signoff``              ``build/signoff/bifpn_neck_eco``        the whole sign-off of the ECO layout and the
+                                                                 own checks of it (layout, current density,
+                                                                 scan, SRAM pins, equivalence)
+``signoff-frozen``       ``build/signoff/bifpn_neck``            the same for the frozen layout
 ``macro-pin-timing``     ``build/flow/macro_pin_timing.*.log``   setup and hold at the SRAM pins, on the
                                                                  parasitics of the whole sign-off run
 ``clean``                                                        removes ``build/flow``
@@ -189,6 +199,45 @@ The flow's part of ``design.json`` is:
 (``build/flow/6_final.def``) and the GDS (``build/flow/bifpn_neck.gds``), the
 four modes on the one constraints file, the three kit SRAMs, the supply taps,
 the inserted scan and the crossings of the register port.
+
+ECO on the frozen layout
+------------------------
+
+A change after the layout is made as an ECO on the frozen flow's routed
+database, so that ``rtl/`` and ``flow/`` rebuild that database unchanged. The
+RTL and test changes are patches in ``eco/`` (``eco/register_port_ack.patch``),
+which ``make eco-src`` applies to a copy of ``rtl/``, ``tb/`` and ``tests/`` in
+``build/eco/src``; the ECO's own sign-off configuration,
+``signoff/bifpn_neck_eco.toml``, reads that copy through ``eco/design.json``,
+the synthesis of the copy as its reference netlist, and the ECO layout, and
+its ``[frozen]`` table holds the ports, pins, outline and logic to the closing
+ECO's database, but for ``u_reg_bank``.
+
+``eco/eco.tcl`` starts from ``build/flow/5_close.def`` and makes three changes:
+
+- Register port: the loads of the second acknowledge delay register move to
+  the acknowledge synchronizer's output, both delay registers go, and the
+  scan chain runs from the synchronizer straight to the register after them.
+  The ECO netlist is proved equal to the patched RTL (``make
+  eco-equivalence``).
+- Grid: the core Metal5 strap of each supply that runs under a tap of that
+  supply is cut from 10 um before the tap to 10 um after it, with its vias
+  to TopMetal1, so that the tap feeds the TopMetal1 straps below it and they
+  spread the current (``doc/floorplan.rst``).
+- Placement: cells that the frozen ECO round carried across a macro go back
+  to where the route stage had them, new cells of the later stages that
+  stand over 100 um from the pins they serve and across a macro from them go
+  beside those pins, and port buffers across a macro from their port go
+  beside it. Each takes its place with room made in its row: the neighbours
+  move aside into the small gaps around it, by at most 40 um, and a decap in
+  the way is taken out (``eco/room.tcl``). Rows up to five above or below are
+  tried, which never crosses a macro.
+
+The nets of new, moved and changed cells are routed again. Once extracted,
+SRAM pins over the library's slew or load limit get a ``sg13g2_buf_4``
+beside them, placed the same way, and their nets are routed again. Antenna
+repair, filler cells and the metal fill of ``flow/finish.tcl`` follow. The
+ECO layout is timed as sign-off times (``signoff_timing``).
 
 Stages
 ------

@@ -87,7 +87,12 @@ module reg_bank (
   end
 
   // Acknowledge synchronizer
-  logic ack_seen;
+  // Two stages after the synchronizer make the acknowledge slower than the
+  // core-reset flag, so an acknowledge that is still in the synchronizer when
+  // a core reset begins is held off.
+  logic       ack_sync;
+  logic [1:0] ack_delay;
+  logic       ack_seen;
 
   sync_bit #(
     .RESET_VALUE (1'b0)
@@ -95,8 +100,18 @@ module reg_bank (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (xfer_ack),
-    .q     (ack_seen)
+    .q     (ack_sync)
   );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_delay <= 2'b00;
+    end else begin
+      ack_delay <= {ack_delay[0], ack_sync};
+    end
+  end
+
+  assign ack_seen = ack_delay[1];
 
   // Handshake
   // The state is {xfer_req, reg_ack}: idle, request, acknowledge, release.

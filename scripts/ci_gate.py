@@ -2,10 +2,10 @@
 """Hold a report of the project's own checks to signoff/pending.
 
 checks REPORT PREFIX   lines 'PASS name: detail' or 'FAIL name: detail'
-timing REPORT          lines 'STAGE MODE setup_slack_ns S setup_tns_ns T hold_slack_ns H'
+timing REPORT [PREFIX] lines 'STAGE MODE setup_slack_ns S setup_tns_ns T hold_slack_ns H'
 
-Every failing item must have a row 'PREFIX.name' (timing: 'timing.STAGE.MODE.setup'
-or '.hold') in signoff/pending, or the gate fails. A report with no item, or a line
+Every failing item must have a row 'PREFIX.name' (timing: 'PREFIX.STAGE.MODE.setup'
+or '.hold', PREFIX 'timing' unless given) in signoff/pending, or the gate fails. A report with no item, or a line
 that cannot be read, fails too.
 """
 import re
@@ -50,7 +50,7 @@ def check_items(path, prefix):
     return items
 
 
-def timing_items(path):
+def timing_items(path, prefix):
     items = []
     row = re.compile(r"^(\S+) (\S+) setup_slack_ns (\S+) setup_tns_ns (\S+) hold_slack_ns (\S+)$")
     with open(path) as handle:
@@ -62,7 +62,7 @@ def timing_items(path):
             if not match:
                 raise ValueError("unread line: " + line)
             stage, mode, setup, tns, hold = match.groups()
-            base = "timing.%s.%s" % (stage, mode)
+            base = "%s.%s.%s" % (prefix, stage, mode)
             items.append((base + ".setup", float(setup) >= 0.0, "WNS %s ns, TNS %s ns" % (setup, tns)))
             items.append((base + ".hold", float(hold) >= 0.0, "WNS %s ns" % hold))
     return items
@@ -70,13 +70,13 @@ def timing_items(path):
 
 def main(argv):
     if len(argv) < 3 or argv[1] not in ("checks", "timing"):
-        print("usage: ci_gate.py checks REPORT PREFIX | timing REPORT")
+        print("usage: ci_gate.py checks REPORT PREFIX | timing REPORT [PREFIX]")
         return 2
     try:
         if argv[1] == "checks":
             items = check_items(argv[2], argv[3])
         else:
-            items = timing_items(argv[2])
+            items = timing_items(argv[2], argv[3] if len(argv) > 3 else "timing")
     except (OSError, ValueError, IndexError) as error:
         print("FAIL %s: %s" % (argv[2], error))
         return 1
