@@ -1,10 +1,10 @@
 #!/bin/bash
-# Proves a netlist of the flow equal to the RTL of design.json with eqcheck,
+# Proves a netlist of the flow equal to the RTL of design.json (or DESIGN_JSON) with eqcheck,
 # scan_en and test_mode held at 0 and scan_out left out on both sides.
 # Passes only if eqcheck exits 0.
 # Usage: tools/eqcheck.sh SOURCE   (the DEF of a layout stage, or a Verilog netlist)
 # Environment: EQ_DIR, EQ_BUDGET (wall seconds of the search), THREADS,
-# RTL_FILES and SYNTH_NETLIST as in the flow's synthesis.
+# RTL_FILES and SYNTH_NETLIST as in the flow's synthesis, DESIGN_JSON.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -50,9 +50,10 @@ for lib in "${libs[@]}"; do
   [ -f "$lib" ] || fail "no library $lib"
 done
 
-# Reference from the sources of design.json
-ref_files=$("$python" -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read design.json"
+# Reference from the sources of design.json, or of DESIGN_JSON
+design_json=${DESIGN_JSON:-design.json}
+ref_files=$("$python" -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") \
+  || fail "cannot read $design_json"
 lib_flags=()
 for lib in "${libs[@]}"; do
   lib_flags+=(--lib "$lib")
