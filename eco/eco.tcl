@@ -71,56 +71,23 @@ puts "eco: register port: $moved_loads loads moved to [get_full_name $ack_net], 
 # supply under the tap drew the tap's current straight into itself and the
 # short TopMetal1 link above it (76% and 96% of their DC limits, runs/23), so
 # its piece under the tap, 10 um beyond either end, and that piece's vias go.
-set metal5 [[ord::get_db_tech] findLayer Metal5]
 set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
-set core_strap_width [expr {round(1.36 * $dbu)}]
 set tap_margin [expr {round(10.0 * $dbu)}]
 set cut_straps 0
 set cut_vias 0
 foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
   set taps {}
-  foreach swire [$net getSWires] {
+  foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $top_metal2} {
-        lappend taps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend taps [list [expr {[$box xMin] - $tap_margin}] [$box yMin] [expr {[$box xMax] + $tap_margin}] [$box yMax]]
       }
     }
   }
   foreach tap $taps {
-    lassign $tap tap_left tap_bottom tap_right tap_top
-    set cut_left [expr {$tap_left - $tap_margin}]
-    set cut_right [expr {$tap_right + $tap_margin}]
-    foreach swire [$net getSWires] {
-      set straps {}
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [$box getTechLayer] eq $metal5 && [$box getDY] == $core_strap_width &&
-            [$box yMax] > $tap_bottom && [$box yMin] < $tap_top &&
-            [$box xMin] < $cut_right && [$box xMax] > $cut_left} {
-          lappend straps $box
-        }
-      }
-      foreach strap $straps {
-        set low [$strap yMin]
-        set high [$strap yMax]
-        set pieces [list [$strap xMin] [expr {min([$strap xMax], $cut_left)}] \
-          [expr {max([$strap xMin], $cut_right)}] [$strap xMax]]
-        foreach box [$swire getWires] {
-          if {[$box isVia] && [$box yMin] >= $low && [$box yMax] <= $high &&
-              [$box xMin] >= $cut_left && [$box xMax] <= $cut_right} {
-            odb::dbSBox_destroy $box
-            incr cut_vias
-          }
-        }
-        odb::dbSBox_destroy $strap
-        foreach {left right} $pieces {
-          if {$right > $left} {
-            odb::dbSBox_create $swire $metal5 $left $low $right $high STRIPE
-          }
-        }
-        incr cut_straps
-      }
-    }
+    lassign [cut_core_straps $net_name [expr {round(1.36 * $dbu)}] {*}$tap] straps vias
+    incr cut_straps $straps
+    incr cut_vias $vias
   }
 }
 puts "eco: $cut_straps core Metal5 straps and $cut_vias of their vias cut under the taps"
@@ -188,11 +155,14 @@ place_with_room $targets
 check_placement -verbose
 
 # Routing of the changed nets
-reroute_changed $before
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $drc_report -verbose 1 {*}[route_time_options]
-extract_routed $eco_dir/5_eco.spef
-eco_slacks "after the route"
+proc route_changes {before label} {
+  reroute_changed $before
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $::drc_report -verbose 1 {*}[route_time_options]
+  extract_routed $::eco_dir/5_eco.spef
+  eco_slacks $label
+}
+route_changes $before "after the route"
 
 # Slew and load at the macro pins
 # Rerouted nets at a few SRAM pins came out over the library's limits (a
@@ -203,11 +173,7 @@ set before [placement_snapshot]
 global_route -start_incremental
 if {[buffer_macro_pins $eco_dir/reports/5_eco.limits.rpt] > 0} {
   check_placement -verbose
-  reroute_changed $before
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $drc_report -verbose 1 {*}[route_time_options]
-  extract_routed $eco_dir/5_eco.spef
-  eco_slacks "after the macro pin buffers"
+  route_changes $before "after the macro pin buffers"
 } else {
   global_route -end_incremental -allow_congestion
 }

@@ -77,40 +77,12 @@ set channel_left [expr {round(([column_x 2] - $macro_halo) * $dbu)}]
 set channel_right [expr {round(([column_x 2] + $macro_width + $macro_halo) * $dbu)}]
 set channel_bottom [expr {round(($south_first + $big_height) * $dbu)}]
 set channel_top [expr {round($south_second * $dbu)}]
-set strap_width [expr {round($metal5_width * $dbu)}]
-set metal5 [[ord::get_db_tech] findLayer Metal5]
 set cut_straps 0
 set cut_vias 0
 foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    set straps {}
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $metal5 && [$box getDY] == $strap_width &&
-          [$box yMin] >= $channel_bottom && [$box yMax] <= $channel_top &&
-          [$box xMin] < $channel_right && [$box xMax] > $channel_left} {
-        lappend straps $box
-      }
-    }
-    foreach strap $straps {
-      set pieces [list [$strap xMin] [expr {min([$strap xMax], $channel_left)}] \
-        [expr {max([$strap xMin], $channel_right)}] [$strap xMax]]
-      set low [$strap yMin]
-      set high [$strap yMax]
-      foreach box [$swire getWires] {
-        if {[$box isVia] && [$box yMin] >= $low && [$box yMax] <= $high &&
-            [$box xMin] >= $channel_left && [$box xMax] <= $channel_right} {
-          odb::dbSBox_destroy $box
-          incr cut_vias
-        }
-      }
-      odb::dbSBox_destroy $strap
-      foreach {left right} $pieces {
-        if {$right > $left} {
-          odb::dbSBox_create $swire $metal5 $left $low $right $high STRIPE
-        }
-      }
-      incr cut_straps
-    }
-  }
+  lassign [cut_core_straps $net_name [expr {round($metal5_width * $dbu)}] $channel_left $channel_bottom \
+    $channel_right $channel_top] straps vias
+  incr cut_straps $straps
+  incr cut_vias $vias
 }
 puts "pdn: $cut_straps core straps and $cut_vias of their vias cut at the channel between the 1024x64 macros"

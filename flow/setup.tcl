@@ -284,6 +284,43 @@ proc return_cells_across_macros {locations} {
   return $returned
 }
 
+# Cuts the core Metal5 straps of a supply (those of the given width in dbu)
+# where they pass a box, with their vias to TopMetal1 inside it, and returns
+# the numbers of straps and vias cut
+proc cut_core_straps {net_name width left bottom right top} {
+  set metal5 [[ord::get_db_tech] findLayer Metal5]
+  set cut_straps 0
+  set cut_vias 0
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    set straps {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $metal5 && [$box getDY] == $width &&
+          [$box yMax] > $bottom && [$box yMin] < $top && [$box xMin] < $right && [$box xMax] > $left} {
+        lappend straps $box
+      }
+    }
+    foreach strap $straps {
+      set pieces [list [$strap xMin] [expr {min([$strap xMax], $left)}] [expr {max([$strap xMin], $right)}] [$strap xMax]]
+      set low [$strap yMin]
+      set high [$strap yMax]
+      foreach box [$swire getWires] {
+        if {[$box isVia] && [$box yMin] >= $low && [$box yMax] <= $high && [$box xMin] >= $left && [$box xMax] <= $right} {
+          odb::dbSBox_destroy $box
+          incr cut_vias
+        }
+      }
+      odb::dbSBox_destroy $strap
+      foreach {piece_left piece_right} $pieces {
+        if {$piece_right > $piece_left} {
+          odb::dbSBox_create $swire $metal5 $piece_left $low $piece_right $high STRIPE
+        }
+      }
+      incr cut_straps
+    }
+  }
+  return [list $cut_straps $cut_vias]
+}
+
 # Router faults and antenna nets of a routed stage for the CI gate, in the form
 # of the floorplan check, from STAGE.drc.rpt of its detailed route
 proc write_route_checks {stage_base} {
