@@ -43,7 +43,7 @@ REPORT_MODES ?= func mbist
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci model-check ci-function ci-layout ci-eco all synth floorplan place cts route eco close final gds views signoff signoff-frozen check-layout current-density macro-pin-timing check-floorplan place-timing cts-timing final-timing early clean eco-src eco-synth eco-layout eco-timing eco-check-layout eco-current-density eco-macro-pin-timing eco-scan-sim
+.PHONY: ci model-check ci-function ci-layout ci-eco-function ci-eco all synth floorplan place cts route eco close final gds views signoff signoff-frozen check-layout current-density macro-pin-timing check-floorplan place-timing cts-timing final-timing early clean eco-src eco-synth eco-layout eco-timing eco-check-layout eco-current-density eco-macro-pin-timing eco-views
 
 all: gds eco-layout
 
@@ -144,12 +144,18 @@ eco-macro-pin-timing: $(ECO_FINAL_DEF)
 # first, so that no mode reads the extraction of an earlier layout.
 VIEW_MODES ?= func shift capture
 
-views: $(FINAL_DEF) flow/views.tcl
-	rm -rf $(BUILD)/views
+# ($(call views_run,FOLDER))
+views_run = rm -rf $(1)/views; \
 	for mode in func $(filter-out func,$(VIEW_MODES)); do for corner in slow fast; do \
-	  VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(BUILD)/views_$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/views_$${mode}_$$corner.log; exit 1; }; \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner $(call pnr_run,$(1)) flow/views.tcl > $(1)/views_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(1)/views_$${mode}_$$corner.log; exit 1; }; \
 	done; done
+
+views: $(FINAL_DEF) flow/views.tcl
+	$(call views_run,$(BUILD))
+
+eco-views: $(ECO_FINAL_DEF) flow/views.tcl
+	$(call views_run,$(ECO_BUILD))
 
 # The whole sign-off of the hand-off layout (the ECO's), then the project's own
 # checks of it; signoff-frozen does the same for the frozen layout. Every step

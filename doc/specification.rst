@@ -257,3 +257,13 @@ Changes after the freeze:
        the write), and the crossings check listed ``rst_core_n`` reaching
        ``u_reg_bank.core_hold`` and through it ``reg_ack``, the held fields
        and ``reg_rdata``, which could load part of a transfer.
+   * - ECO (``eco/register_port_ack.patch``, not in ``rtl/``): ``reg_bank``
+       takes the acknowledge straight from its synchronizer, without the two
+       delay registers behind it. The frozen layout is changed by
+       ``eco/eco.tcl`` and signed off with ``signoff/bifpn_neck_eco.toml``;
+       synthesis of the patched RTL gives 120,960 cells and 18,618 flip-flops.
+     - The unit bench of the register port, checking the transfer time that
+       this document gave before the delay registers came in (``reg_ack``
+       five to seven ``clk_reg`` edges after ``reg_req``, the four-phase
+       cycle in 220 to 260 ns), failed on every transfer: ``reg_ack`` rose at
+       the seventh or eighth edge and cycles took 300 or 320 ns.
