@@ -338,17 +338,18 @@ row, six strap pitches further east, puts the last tap beside the strip and
 brings the worst estimates down to the last row of the table (VSS was not read
 in that analysis).
 
-On the final layout of runs/23, sign-off's static analysis at the
-workload's activity (the whole sign-off run, 208 mW) reads a worst drop of
-11.1 mV (0.92%) on VDD and 8.3 mV (0.69%) on VSS, within the specification's
-1.6%, and ``grid`` passes. On the currents of that analysis
-``scripts/current_density.py`` reads the worst segment at 96.1% of the
-technology LEF's DC limit, above the project's aim of 70%: 18.2 mA through
-a segment of VDD TopMetal1 1.26 um wide from x = 776 to 781 um, on the row
-of a Metal5 core strap pair (y = 1151 um) under the first tap (x = 748 to
-868 um). The VDD Metal5 strap west of it (x = 732 to 769 um) reads 75.6% and
-the Metal1 rails 59.6%. Why the analysis puts that much current through
-this segment was not read further. On the layout of runs/22, with
-the TopMetal1 straps 23 um further west, the worst was 63.9%; their offset
-changed in runs/23 to keep them clear of the row ends beside the shifted
-macro columns.
+No core Metal5 strap runs under a tap of its own supply: the ECO of the
+hand-off layout (``eco/eco.tcl``) cuts the VDD strap at y = 1151 um from
+10 um before each VDD tap to 10 um after it, with its vias to TopMetal1.
+With the strap under the tap, the tap's current went straight into that
+strap and the short TopMetal1 link above it, and ``scripts/current_density.py``
+read 96.1% of the technology LEF's DC limit in that link and 75.6% in the
+strap on the frozen layout (``runs/23``). Without it the tap feeds the
+TopMetal1 straps below it, which spread the current to the next strap pairs.
+
+On the hand-off layout (``runs/24``), sign-off's static analysis at the
+workload's activity reads a worst drop of 10.9 mV (0.91%) on VDD and 8.3 mV (0.69%) on VSS at 208 mW, within the
+specification's 1.6%, and the worst current density is 67.8% of the DC
+limit, in the VDD Metal5 strap of the next pair above the first tap
+(x = 732 to 769 um, y = 1227 um), against the specification's 70%.
+TopMetal1 reads 14.8% and the Metal1 rails 60.8%.

@@ -88,3 +88,7 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_gcells,drc,cell_
 23f,a85594b,closing ECO pass 2,-0.962,,0.056,,0,,120854,23-route-convergence.rst
 23f,a85594b,final (flow timed as sign-off),-1.098,-1.6,0.058,,0,2.445,120854,23-route-convergence.rst
 23f,a85594b,sign-off --only slack electrical on the final,-0.858,-1.261,0.041,,,,,23-route-convergence.rst
+24n,401a737,new layout of the changed RTL: global route timing and faults after the first detailed pass (7 threads),-1.29,-26.9,-0.47,,260963,,120960,24-eco-on-frozen-layout.rst
+24,fd76dad,ECO on the frozen 5_close.def (flow timed as sign-off),0.094,0.0,0.017,,0,2.445,120960,24-eco-on-frozen-layout.rst
+24f,329bb1f,ECO final (make eco-timing in CI),0.086,0.0,0.013,,,2.445,120960,24-eco-on-frozen-layout.rst
+24s,329bb1f,whole sign-off of the ECO layout,0.172,0.0,0.012,,0,2.445,120960,24-eco-on-frozen-layout.rst

@@ -11,68 +11,50 @@ block. The design holds 24 SRAM macros and about 121,000 cells after synthesis.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the final layout of `runs/23` (flow of `a85594b`),
-Metal1 to Metal3: the 24 SRAMs in three columns with channels between them,
-the pointwise weights in the north, the partial sums around the central
-array band, the line buffers in the south, the logic in the channels and the
-east strip, and the keep-out in the north-east corner.
+The picture shows the hand-off layout (`build/eco`, `runs/24`), Metal1 to
+Metal3: the 24 SRAMs in three columns with channels between them, the
+pointwise weights in the north, the partial sums around the central array
+band, the line buffers in the south, the logic in the channels and the east
+strip, and the keep-out in the north-east corner.
 
-**Status: not signed off (`SIGNOFF OPEN`).** The figures are those of the layout
-that the flow of `a85594b` builds with `THREADS=7` (`runs/23`; later commits
-change the thread count of CI, records, documents and the pending list, and in `42d070e` when the closing ECO starts a round, which leaves this layout's closing passes the same bytes, checked by running them again). Every routed stage
-ends with no router fault and no antenna net. Setup misses by 0.858 ns at
-sign-off on two endpoints, behind one buffer that the ECO round's repair
-carried across lb2, and one load and a few slews are over their limits
-(below). Hold is met in every mode and corner.
-
-Changes since `runs/22`, each with its reason in the commit and in `runs/23`:
-
-- Global routing counts one gcell (7.2 um) around each macro as blocked
-  instead of two, so that the 60 um channels and the die margin keep their
-  capacity and the guides agree with detailed routing, which now ends with
-  no fault in 3 to 4 minutes (1,638 faults at the 1,800 s limit before).
-- Floorplan: the macro columns stand 20 um in from the west core edge; the
-  SRAM straps leave 20 um of Metal5 free above each macro's lower edge; no
-  core strap crosses the channel between the 1024x64 macros.
-- The route stage puts back every cell that its repair's legalization
-  carried across a macro (six, which it had moved from beside lb2's pin edge
-  to the far side of the macro).
-- The ECO round repairs slew and load only, and the closing ECO no longer
-  calls `repair_design`: in the full rows beside lb2 their repairs resized
-  cells that legalization then carried across the macro.
-- The layout tool's own options stand in `tools/pnr_options.tcl`; CI builds
-  with `THREADS=7`.
-
-The RTL and flow mends that `runs/22` records stand: `fin_rx` closes `fin_tready` after the layer's last input beat;
-`reg_bank` samples `rst_core_n` through a synchronizer and a STATUS write
-raised before a core reset ended no longer clears `CFG_LOST`; views and SDC
-are written by mode (func, shift, capture); the grid runs on Metal5 and
-TopMetal1 over the Metal1 rails, with TopMetal2 only at the ten supply
-taps. `eco/supply_taps.tcl`, the ECO that moved the taps of a routed layout,
-is kept in the tree outside the build and CI; it runs on layouts of the
-flow at `1c03d31` (target `supply-taps-eco` of `tools/flow.mk` at
+**Status: not signed off.** The whole sign-off of the hand-off layout passes
+every check but `rtl`, a listed fault of the check (below). The hand-off
+layout is the frozen layout of `runs/23` (flow of `rtl/` and `flow/`,
+`THREADS=7`) changed by the ECO of `eco/` (`runs/24`): the register port
+takes its acknowledge straight from the synchronizer
+(`eco/register_port_ack.patch`, applied by `make` to a copy of `rtl/`, `tb/`
+and `tests/`), no core Metal5 strap runs under a supply tap, and the cells
+that the frozen flow's repairs left across a macro from the pins they serve
+stand beside them again. Its own configuration,
+`signoff/bifpn_neck_eco.toml`, signs it off against the patched RTL and
+holds its ports, pins, outline and logic to the frozen database. Figures are
+from the layout that the flow and the ECO of `744f675` build with
+`THREADS=7` (the same bytes as at `fd76dad`, where the ECO was first run).
+`eco/supply_taps.tcl`, an earlier ECO that moved the taps of a routed
+layout, stays in the tree outside the build and CI; it runs on layouts of
+the flow at `1c03d31` (target `supply-taps-eco` of `tools/flow.mk` at
 `dd9da2e`).
 
 ## Targets and results
 
-Every figure is from the layout of the flow at `a85594b` (`runs/23`,
-`THREADS=7`), the whole sign-off run on it (signoff 1.6d) or the own checks
-named; the target is the specification's.
+Every figure is from the hand-off layout (`runs/24`), the whole sign-off of
+it (`signoff run signoff/bifpn_neck_eco.toml`, signoff 1.6d) or the own
+checks named; the target is the specification's.
 
 | item | target | result | from |
 |---|---|---|---|
-| clock `clk_core` | 130 MHz (7.692 ns) | setup -0.858 ns at slow on 2 endpoints (open) | sign-off `slack`, runs/23 |
-| hold | met in every mode and corner | +0.041 ns | sign-off `slack`, runs/23 |
-| layer cycles | at most 230,000 | 229,212 | sign-off `bench`, runs/23 |
-| static IR drop | at most 1.6% | 0.92% VDD, 0.69% VSS at 208 mW | sign-off `ir`, runs/23 |
-| DRC, LVS, antenna, routing | clean | pass | sign-off, runs/23 |
-| slew, load, fanout | within the library limits | 1 load and 9 slews over (open) | sign-off `electrical`, runs/23 |
+| clock `clk_core` | 130 MHz (7.692 ns) | setup +0.172 ns at slow | sign-off `slack`, runs/24 |
+| hold | met in every mode and corner | +0.012 ns | sign-off `slack`, runs/24 |
+| layer cycles | at most 230,000 | 229,213 | sign-off `bench`, runs/24 |
+| static IR drop | at most 1.6% | 0.91% VDD, 0.69% VSS at 208 mW | sign-off `ir`, runs/24 |
+| grid current density | under 70% of the LEF DC limit | 67.8% (VDD Metal5) | `make eco-current-density`, runs/24 |
+| DRC, LVS, antenna, routing | clean | pass | sign-off, runs/24 |
+| slew, load, fanout | within the library limits | pass | sign-off `electrical`, runs/24 |
 | die area | at most 7 mm2, 1.3:1 | 6.997 mm2, 3,016 x 2,320 um | `make check-floorplan`, runs/23 |
-| utilization | 62% within 5 points | 77.4% placed, 81.2% final (open) | `make check-floorplan`, `make check-layout`, runs/23 |
-| grid current density | at most 70% of the DC limit (project's aim) | 96.1% (open) | `make current-density`, runs/23 |
-| cells after synthesis | about 100,000 | 120,854 | synthesis, runs/22 and runs/23 |
-| equivalence with the RTL | proved | pass (278 s) | `make equivalence`, runs/23 |
-| scan shift | every chain | pass, 8 chains of 2,327 or 2,328 flops | `make scan-sim`, runs/23 |
+| utilization | 62% within 5 points | 77.4% placed, 81.2% final (open) | `make check-floorplan` (runs/23), `make eco-check-layout` (runs/24) |
+| cells after synthesis | about 100,000 | 120,960 (patched RTL) | synthesis, runs/24 |
+| equivalence with the RTL | proved | pass (178 s) | `make eco-equivalence`, runs/24 |
+| scan shift | every chain | pass, 8 chains of 2,325 to 2,328 flops | `make scan-sim`, runs/24 |
 
 ## What is closed and what is open
 
@@ -82,79 +64,92 @@ Closed:
   results (`doc/design_review.rst`).
 - Reference, schedule and cycle models, test cases, unit benches and the
   self-checking testbench with eleven sign-off runs; lock, design, bench,
-  coverage, mutants and gatesim pass in the whole sign-off of `runs/23`.
-- RTL frozen at commit `855638f`, with three later changes, each with its
-  failing test or check in `doc/specification.rst`: `fout_tx` (runs/12),
-  `fin_rx`, and `reg_bank` with `ctrl_regs` (runs/22).
+  coverage, mutants and gatesim pass in the whole sign-off of the hand-off
+  layout (`runs/24`).
+- RTL frozen at commit `855638f`, with three later changes in `rtl/` and one
+  ECO in `eco/`, each with its failing test or check in
+  `doc/specification.rst`: `fout_tx` (runs/12), `fin_rx`, `reg_bank` with
+  `ctrl_regs` (runs/22), and the register port's acknowledge
+  (`eco/register_port_ack.patch`, runs/24).
 - The outline, derived from the placed area of the frozen RTL
   (`doc/floorplan.rst`).
-- Routing: no router fault and no antenna net in any routed stage
-  (`runs/23`).
-- The flow from synthesis through scan, clock trees, spare cells, routing,
-  antenna repair, decap, the ECO round on extracted wires, the closing ECO
-  timed as sign-off times (two passes), metal fill, the merged GDS and its
-  Activ fill, driven by `make` and run by CI on a clean clone, with gates
-  against `signoff/pending`.
+- Timing: setup and hold met in every mode and corner at sign-off, with
+  slew and load within the library's limits (`runs/24`).
+- Grid: static drop and current density within the specification
+  (`runs/24`).
+- Routing: no router fault and no antenna net in any routed stage of the
+  frozen flow (`runs/23`) or the ECO (`runs/24`).
+- The frozen flow from synthesis through scan, clock trees, spare cells,
+  routing, antenna repair, decap, the ECO round on extracted wires, the
+  closing ECO timed as sign-off times (two passes), metal fill, the merged
+  GDS and its Activ fill, and the ECO on its routed database, driven by
+  `make` and run by CI on a clean clone, with gates against
+  `signoff/pending`. The frozen layout (`5_close.def`, `6_final.def`) and the
+  ECO layout (`5_eco.def`, `6_final.def`) rebuild byte for byte at
+  `THREADS=7`.
 - Own checks of scan chains, shift simulation, decap, spare cells, keep-out,
   utilization, grid current density and SRAM pin timing, each seen to fail on a
-  bad input; the own equivalence proof of the final netlist.
+  bad input; the own equivalence proof of each final netlist.
 
 Open (each with its figure in `signoff/pending`):
 
-- Timing of the final layout: setup -0.858 ns at sign-off on two endpoints
-  (-1.098 ns as the flow times it), from `u_row_sched.fire_valid[3]` to a
-  fusion register, through a gate that drives 0.30 pF to a buffer that the
-  ECO round's `repair_design` resized and its legalization carried from the
-  full row beside lb2's pin edge to the far side of lb2. Sign-off
-  `electrical` fails on that net's load (303 fF against 300) and slews, and
-  on the slew at three data inputs of lb2 at typ and fast, whose hold
-  buffers the closing ECO's legalization placed far away. The rows of the
-  upper front-end channel are 93 to 99% full; the channel needs room, or the
-  repairs a legalization that keeps a cell on its side of the macro.
-- Grid current density: `make current-density` reads 96.1% of the
-  technology LEF's DC limit in a TopMetal1 segment under the first tap,
-  against the project's aim of 70% (63.9% on the layout of `runs/22`); the
-  static drop passes (0.92%).
 - Utilization is 77.4% placed and 81.2% final, against 62%.
-- Sign-off `rtl`: listed as a fault of the check (`runs/17` to `runs/23`).
+- Sign-off `rtl`: listed as a fault of the check (`runs/17` to `runs/24`).
   The equivalence checker's strict proof of the final netlist against the
   RTL stands in.
+- The frozen layout itself (`make signoff-frozen`) keeps the misses of
+  `runs/23` (setup -0.858 ns, slews and one load, current density 96.1%),
+  which the ECO mends; its rows in `signoff/pending` stay for it.
+- CI takes about 51 minutes on a clean clone, against an aim of 30: the
+  frozen flow takes 32, and the ECO's synthesis, layout, checks and
+  equivalence proof the rest.
 
-Whole sign-off of the final layout (`runs/23`, signoff 1.6d, `-j 12`):
-`SIGNOFF OPEN`, 26 checks pass (DRC with the main deck and every density rule, the kit's extra rules being off at this size; LVS, antenna, routing, grid, IR with a worst static drop of 0.92% at 208 mW, equivalence, gate-level simulation, crossings, clocks, corners and the rest); open: `slack` and `electrical` (above) and `rtl` (the check's fault), each with its row in `signoff/pending`. Own checks on it: `make check-layout` (all items
-but utilization pass), `make scan-sim` and `make equivalence` (pass), `make
-macro-pin-timing` on the sign-off's parasitics (pass, setup at the SRAM outputs +0.182 ns at slow, hold at their inputs +0.268 ns at fast),
-`make views` (all six mode and corner sessions wrote their files) and `make
-current-density` (fails, above). Clean clones of `36d5027` (beside the
-sign-off run, 40 minutes) and `f812d88` (alone, 32 minutes) ran `.ci/run`
-with an empty HOME and passed every gate, each with the same `6_final.def`
-bytes.
+Whole sign-off of the hand-off layout (`signoff run signoff/bifpn_neck_eco.toml
+-j 10 --record`, signoff 1.6d, 97 minutes of DRC): 29 checks pass, among them
+bench, coverage, mutants, gatesim, equiv, frozen, crossings, slack (setup
++0.172 ns, hold +0.012 ns), electrical, power (208.1 mW), ir, grid, routing,
+antenna, drc (main deck with every density rule; the kit's extra rules are
+off at this size) and lvs. `rtl` fails on the same 33 registers as on every
+layout since `runs/17`; its `tool:` row was added to `signoff/pending` after
+the run had started, so the run ended `SIGNOFF FAIL` where the row makes it
+`SIGNOFF OPEN`. Own checks on the hand-off layout: `make
+eco-check-layout` (all items but utilization pass), `make scan-sim` (pass),
+`make eco-equivalence` (pass, 178 s), `make eco-macro-pin-timing` on the
+sign-off's parasitics (pass; setup at the SRAM outputs +0.172 ns at slow,
+hold at their inputs +0.267 ns at fast), `make eco-current-density` (pass,
+67.8%) and `make eco-views` (all six mode and corner sessions wrote their
+files). A clean clone of `329bb1f` ran `.ci/run` with an empty HOME in 51
+minutes and passed every gate, with the frozen `5_close.def` and
+`6_final.def` and the ECO's `5_eco.def` and `6_final.def` the same bytes as
+those signed off.
 
 ## Using the repository
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model checks; `signoff` lock, design, bench, coverage and mutants; the flow through detailed routing, fill and the GDS; the floorplan, routing, layout and timing gates against `signoff/pending`; the early sign-off check; equivalence of the final netlist with the RTL |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `close`, `final`, `gds` | the flow stages, into `build/flow` (`close` in two passes, `5_close1.def` and `5_close.def`) |
-| `make views` | hand-off views: Liberty of func, shift and capture at both corners (one mode and corner a session), their SDC, LEF abstract, SPEF and netlist, into `build/flow/views` |
-| `make signoff` | the whole sign-off on the final layout, then the project's own layout, current-density and scan checks |
+| `make ci` | the test command: model checks; `signoff` lock, design, bench, coverage and mutants of the frozen design, and lock, design and bench of the ECO; the frozen flow through detailed routing, fill and the GDS, then the ECO layout; the floorplan, routing, layout and timing gates of both against `signoff/pending`; the early sign-off check; equivalence of both final netlists with their RTL |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `close`, `final`, `gds` | the frozen flow's stages, into `build/flow` (`eco` is its ECO round on extracted wires, `close` its closing ECO in two passes, `5_close1.def` and `5_close.def`) |
+| `make eco-src`, `eco-synth`, `eco-layout`, `eco-timing` | the ECO of `eco/`: the patched copy of `rtl/`, `tb/` and `tests/` (`build/eco/src`), its synthesis, the changed layout with fill and GDS (`build/eco`), and its timing |
+| `make views`, `make eco-views` | hand-off views of the frozen or the ECO layout: Liberty of func, shift and capture at both corners (one mode and corner a session), their SDC, LEF abstract, SPEF and netlist, into `build/flow/views` or `build/eco/views` |
+| `make signoff` | the whole sign-off of the ECO layout (`signoff/bifpn_neck_eco.toml`), then the project's own layout, current-density, scan, SRAM pin and equivalence checks of it; `make signoff-frozen` does the same for the frozen layout |
 | `make check-floorplan`, `make check-layout` | the floorplan, scan, decap, spare-cell, utilization and keep-out targets |
 | `make scan-chains`, `make scan-sim` | chain report and four-state shift simulation of a layout (`DEF=...`) |
-| `make equivalence` | the last netlist of the flow proved equal to the RTL |
+| `make equivalence`, `make eco-equivalence` | the last netlist of the frozen flow proved equal to `rtl/`, or the ECO's final netlist to the patched copy |
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the model |
-| `make -C tests/unit/<unit>` | unit benches (`datapath`, `io`, `pw_array`, `row_sched`, `wrappers`) |
+| `make -C tests/unit/<unit>` | unit benches (`datapath`, `io`, `pw_array`, `row_sched`, `wrappers`); `make -C build/eco/src/tests/unit/io` runs the patched register-port bench on the patched RTL |
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools named in `tools/README.rst`, which also says which tool runs each
 step. The IHP SG13G2 PDK is read from `$PDK_ROOT` and the flow platform from
 `$FLOW_HOME`. `build/` is created by the flow. The spare-cell list of the
-hand-off is `build/flow/spare_cells.txt`, written by the final stage.
+hand-off is `build/eco/spare_cells.txt`, written by the ECO's fill stage.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog of the frozen design, one module per file |
+| `eco/` | the ECO on the frozen layout: RTL and bench patch, layout scripts, the design description that its sign-off reads; `eco/supply_taps.tcl`, an earlier ECO that later layouts no longer need |
 | `tb/` | top-level testbench, four-state check and scan shift testbench |
 | `model/` | reference model, schedule and cycle model |
 | `tests/cases/` | test cases written by the model, with their generator |
@@ -162,6 +157,6 @@ hand-off is `build/flow/spare_cells.txt`, written by the final stage.
 | `flow/` | constraints and layout scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | floorplan, layout, scan and current-density checks, CI gate, GDS merge, layout picture |
-| `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
+| `signoff/` | sign-off configurations of the frozen and the ECO layout with their shared settings, the specification's locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, floorplan, clocking, test and unit pages |
