@@ -109,7 +109,7 @@ set route_places [dict create]
 set route_def [open $build_dir/5_route.def]
 while {[gets $route_def line] >= 0} {
   if {[regexp {^\s*- (\S+) \S+ .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $line -> name x y]} {
-    dict set route_places [string map {\\ {}} $name] [list [list $x $y] {}]
+    dict set route_places [string map {\\ {}} $name] [list $x $y]
   }
 }
 close $route_def
@@ -121,9 +121,9 @@ foreach inst [$block getInsts] {
       || [string match DECAP_* [$inst getName]]} {
     continue
   }
+  lassign [$inst getLocation] x y
   if {[string match port_buffer_* [$inst getName]]} {
     set port [port_place $inst]
-    lassign [$inst getLocation] x y
     if {$port ne "" && [crosses_macro $x $y {*}$port $boxes]} {
       set place [nearest_row_place {*}$port [$master getWidth]]
       puts "eco: [$inst getName] from ($x $y) beside its port at ($place)"
@@ -131,10 +131,9 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  lassign [$inst getLocation] x y
   set name [string map {\\ {}} [$inst getName]]
   if {[dict exists $route_places $name]} {
-    lassign [lindex [dict get $route_places $name] 0] route_x route_y
+    lassign [dict get $route_places $name] route_x route_y
     if {($x != $route_x || $y != $route_y) && [crosses_macro $route_x $route_y $x $y $boxes]} {
       puts "eco: [$inst getName] ([$master getName]) back from ($x $y) to ($route_x $route_y)"
       lappend targets $inst [list $route_x $route_y]
@@ -165,9 +164,10 @@ proc route_changes {before label} {
 route_changes $before "after the route"
 
 # Slew and load at the macro pins
-# Rerouted nets at a few SRAM pins came out over the library's limits (a
-# load of 72.8 fF at a 64 fF output, runs/24); each gets a buffer beside
-# the pin, and the nets of new and moved cells are routed again.
+# Rerouted nets at a few SRAM pins came out over the library's limits (the
+# slew at two address inputs of lb2, and in a trial a load of 72.8 fF at a
+# 64 fF output, runs/24); each gets a buffer beside the pin, and the nets of
+# new and moved cells are routed again.
 set_max_transition 100.0 [current_design]
 set before [placement_snapshot]
 global_route -start_incremental
