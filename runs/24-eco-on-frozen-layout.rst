@@ -122,8 +122,9 @@ tb_register_port``) passes on the patched RTL (``reg_ack`` at five or six
 edges, cycles of 220 to 260 ns) and fails on the frozen RTL (``reg_ack`` at
 eight edges, cycles of 300 and 320 ns).
 
-CI: a clean clone of ``329bb1f`` ran ``.ci/run`` with an empty HOME in 51
-minutes and passed every gate. Its frozen ``5_close.def`` and
+CI: clean clones of ``329bb1f`` (51 minutes) and ``ab283e2`` (43 minutes,
+beside a sign-off run) ran ``.ci/run`` with an empty HOME and passed every
+gate. Its frozen ``5_close.def`` and
 ``6_final.def`` and its ECO ``5_eco.def`` and ``6_final.def`` are the same
 bytes as those signed off. Moving the strap cut into one procedure with the
 grid's (``a08878d``) left ``2_floorplan.def`` and ``5_eco.def`` the same
@@ -134,4 +135,4 @@ Open
 
 - Sign-off ``rtl`` (``tool:`` row, as before).
 - Utilization of the frozen layout, which the ECO keeps (81.2%).
-- CI takes 51 minutes against an aim of 30.
+- CI takes 43 to 51 minutes against an aim of 30.

@@ -28,7 +28,7 @@ that the frozen flow's repairs left across a macro from the pins they serve
 stand beside them again. Its own configuration,
 `signoff/bifpn_neck_eco.toml`, signs it off against the patched RTL and
 holds its ports, pins, outline and logic to the frozen database. Figures are
-from the layout that the flow and the ECO of `744f675` build with
+from the layout that the flow and the ECO of `ab283e2` build with
 `THREADS=7` (the same bytes as at `fd76dad`, where the ECO was first run).
 `eco/supply_taps.tcl`, an earlier ECO that moved the taps of a routed
 layout, stays in the tree outside the build and CI; it runs on layouts of
@@ -100,7 +100,7 @@ Open (each with its figure in `signoff/pending`):
 - The frozen layout itself (`make signoff-frozen`) keeps the misses of
   `runs/23` (setup -0.858 ns, slews and one load, current density 96.1%),
   which the ECO mends; its rows in `signoff/pending` stay for it.
-- CI takes about 51 minutes on a clean clone, against an aim of 30: the
+- CI takes 43 to 51 minutes on a clean clone, against an aim of 30: the
   frozen flow takes 32, and the ECO's synthesis, layout, checks and
   equivalence proof the rest.
 
@@ -118,10 +118,10 @@ eco-check-layout` (all items but utilization pass), `make scan-sim` (pass),
 sign-off's parasitics (pass; setup at the SRAM outputs +0.172 ns at slow,
 hold at their inputs +0.267 ns at fast), `make eco-current-density` (pass,
 67.8%) and `make eco-views` (all six mode and corner sessions wrote their
-files). A clean clone of `329bb1f` ran `.ci/run` with an empty HOME in 51
-minutes and passed every gate, with the frozen `5_close.def` and
-`6_final.def` and the ECO's `5_eco.def` and `6_final.def` the same bytes as
-those signed off.
+files). Clean clones of `329bb1f` (51 minutes) and `ab283e2` (43 minutes,
+beside a sign-off run) ran `.ci/run` with an empty HOME and passed every
+gate, each with the frozen `5_close.def` and `6_final.def` and the ECO's
+`5_eco.def` and `6_final.def` the same bytes as those signed off.
 
 ## Using the repository
 
