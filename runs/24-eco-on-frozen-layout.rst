@@ -124,9 +124,8 @@ eight edges, cycles of 300 and 320 ns).
 
 CI: clean clones of ``329bb1f`` (51 minutes) and ``ab283e2`` (43 minutes,
 beside a sign-off run) ran ``.ci/run`` with an empty HOME and passed every
-gate. Its frozen ``5_close.def`` and
-``6_final.def`` and its ECO ``5_eco.def`` and ``6_final.def`` are the same
-bytes as those signed off. Moving the strap cut into one procedure with the
+gate. Both built the frozen ``5_close.def`` and ``6_final.def`` and the ECO's
+``5_eco.def`` and ``6_final.def`` with the same bytes as those signed off. Moving the strap cut into one procedure with the
 grid's (``a08878d``) left ``2_floorplan.def`` and ``5_eco.def`` the same
 bytes.
 
