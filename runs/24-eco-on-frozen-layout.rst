@@ -88,7 +88,10 @@ Whole sign-off of the ECO layout (``signoff run signoff/bifpn_neck_eco.toml
 fails, on the same 33 registers of ``u_row_sched`` as in every whole run
 since ``runs/17`` (18,643 registers compared). Its ``tool:`` row was added to
 ``signoff/pending`` after the run had started, so the run ended ``SIGNOFF
-FAIL``.
+FAIL``. A second whole run (``-j 10``, at ``ab283e2``, 5,833 s in DRC), on
+the same layout with the row in place, ended ``SIGNOFF OPEN``: 30 checks
+pass, ``record`` among them (its 19 figures within 2% of the first run's),
+and ``rtl`` is open.
 
 =================================  =========================  =========================
 figure                             frozen layout (runs/23)    ECO layout

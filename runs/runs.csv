@@ -92,3 +92,4 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_gcells,drc,cell_
 24,fd76dad,ECO on the frozen 5_close.def (flow timed as sign-off),0.094,0.0,0.017,,0,2.445,120960,24-eco-on-frozen-layout.rst
 24f,329bb1f,ECO final (make eco-timing in CI),0.086,0.0,0.013,,,2.445,120960,24-eco-on-frozen-layout.rst
 24s,329bb1f,whole sign-off of the ECO layout,0.172,0.0,0.012,,0,2.445,120960,24-eco-on-frozen-layout.rst
+24s2,ab283e2,second whole sign-off of the ECO layout (SIGNOFF OPEN),0.172,0.0,0.012,,0,2.445,120960,24-eco-on-frozen-layout.rst

@@ -17,8 +17,9 @@ pointwise weights in the north, the partial sums around the central array
 band, the line buffers in the south, the logic in the channels and the east
 strip, and the keep-out in the north-east corner.
 
-**Status: not signed off.** The whole sign-off of the hand-off layout passes
-every check but `rtl`, a listed fault of the check (below). The hand-off
+**Status: not signed off (`SIGNOFF OPEN`).** The whole sign-off of the
+hand-off layout passes every check but `rtl`, a listed fault of the check
+(below). The hand-off
 layout is the frozen layout of `runs/23` (flow of `rtl/` and `flow/`,
 `THREADS=7`) changed by the ECO of `eco/` (`runs/24`): the register port
 takes its acknowledge straight from the synchronizer
@@ -112,7 +113,10 @@ antenna, drc (main deck with every density rule; the kit's extra rules are
 off at this size) and lvs. `rtl` fails on the same 33 registers as on every
 layout since `runs/17`; its `tool:` row was added to `signoff/pending` after
 the run had started, so the run ended `SIGNOFF FAIL` where the row makes it
-`SIGNOFF OPEN`. Own checks on the hand-off layout: `make
+`SIGNOFF OPEN`. A second whole run on the same layout, at `ab283e2` with
+the row in place, ended `SIGNOFF OPEN`: 30 checks pass (the same 29 and
+`record`, whose 19 figures agree with the first run's), and `rtl` is open on
+its row. Own checks on the hand-off layout: `make
 eco-check-layout` (all items but utilization pass), `make scan-sim` (pass),
 `make eco-equivalence` (pass, 178 s), `make eco-macro-pin-timing` on the
 sign-off's parasitics (pass; setup at the SRAM outputs +0.172 ns at slow,
