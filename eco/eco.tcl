@@ -103,8 +103,6 @@ puts "eco: $cut_straps core Metal5 straps and $cut_vias of their vias cut under 
 # that missed its budget (runs/23): those across a macro from their port go
 # beside it. SRAM output buffers stay next to their pin.
 set far_from_pins [expr {100 * $dbu}]
-set shift_window 80.0
-set shift_limit 40.0
 set route_places [dict create]
 set route_def [open $build_dir/5_route.def]
 while {[gets $route_def line] >= 0} {

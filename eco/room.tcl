@@ -5,8 +5,8 @@
 # gaps around it, each by at most shift_limit; a decap in the way is taken
 # out. Rows up to five above or below are tried too (19 um), which never
 # crosses a macro.
-set shift_window 40.0
-set shift_limit 30.0
+set shift_window 80.0
+set shift_limit 40.0
 set shift_rows {0 1 -1 2 -2 3 -3 4 -4 5 -5}
 proc row_segments {} {
   set blockages {}
@@ -177,7 +177,7 @@ proc place_with_room {targets} {
       continue
     }
     lassign $best cost x y orient plan
-    lassign $plan plan_cost moves decaps
+    lassign [lrange $plan 1 2] moves decaps
     set old_y [[$inst getBBox] yMin]
     foreach {neighbour new_x} $moves {
       $neighbour setLocation $new_x $y
